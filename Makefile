@@ -13,7 +13,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts grt route finish check-floorplan check-layout test-check-floorplan test-flow-checks ci \
+.PHONY: all synth floorplan place cts grt route finish check-floorplan check-layout test-check-floorplan test-flow-checks ci power-sources \
 	picture FORCE
 all: place
 
@@ -81,6 +81,10 @@ $(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.hash
 check-floorplan: place
 	$(OPENROAD) -python -exit -no_init -no_splash scripts/check_floorplan.py \
 		$(RESULTS)/1_synth.odb $(RESULTS)/3_place.odb
+
+# feed points of the static drop analysis, from the floorplan's M9 stripes
+power-sources: floorplan
+	$(OPENROAD) -python -exit -no_init -no_splash scripts/power_sources.py $(RESULTS)/2_floorplan.odb signoff/power_sources.toml
 
 # The check must reject each fault that tests/cases/floorplan_faults.py puts into the placed design.
 FAULTS = macro_orientation keepout_cell keepout_wire pin_side chain_balance outline_utilization reserved_track_wire

@@ -1,4 +1,4 @@
-include = "signoff/anchovy_arc.limits.toml"
+include = ["signoff/anchovy_arc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
