@@ -45,3 +45,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after placement"
+
+# hand-off views, rebuilt by make views
+[[rebuilt]]
+committed = "views/anchovy_arc.lef"
+built = "build/views/anchovy_arc.lef"
+
+[[rebuilt]]
+committed = "views/anchovy_arc_*.lib"
+built = "build/views/anchovy_arc_*.lib"

@@ -1,0 +1,147 @@
+Anchovy-ARC hand-off views
+==========================
+
+Anchovy-ARC is handed to chip integration as a hard macro. ``make views`` builds its views from the routed database
+(``6_final.odb`` and ``6_final.gds`` of the flow's finish stage) into ``build/views``, and rebuilds them whenever the
+finish stage, ``scripts/write_views.tcl`` or the constraints change. ``scripts/write_views.tcl`` runs in OpenROAD with
+four threads, one session for each corner or mode, so that no view mixes the figures of two corners. ``make
+views-commit`` copies the abstract and the three Liberty models into ``views/``, and refuses to do so unless they were
+built from ``6_final.odb``. The sign-off configuration checks that the committed copies equal the ones just built.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 24 10 24
+
+   * - File
+     - Content
+     - Built by
+     - Corner
+     - Assumes
+   * - ``anchovy_arc.gds``
+     - Layout
+     - Copy of the flow's ``6_final.gds``
+     - All
+     - The SRAM and PHY cells are empty. Integration merges the layouts of their owners.
+   * - ``anchovy_arc.lef``
+     - Abstract, cell ``anchovy_arc`` of class BLOCK
+     - ``write_abstract_lef`` with no bloat, after the obstructions described below
+     - All
+     - The top level routes over the block on the reserved M7 tracks only, and on M8 and M9 outside the block's
+       straps.
+   * - ``anchovy_arc_ss.lib``, ``anchovy_arc_tt.lib``, ``anchovy_arc_ff.lib``
+     - Timing model, cell ``anchovy_arc`` in libraries ``anchovy_arc_ss``, ``anchovy_arc_tt`` and ``anchovy_arc_ff``
+     - ``write_timing_model`` with the functional constraints, propagated clocks and the extracted parasitics
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - Functional mode (``scan_en`` held at 0). Every input is an ideal driver. The clock tree's insertion is in
+       every arc. The SRAMs have typical figures at every corner.
+   * - ``anchovy_arc.v``
+     - Netlist without supply pins
+     - ``write_verilog``, with the cells that have supply pins alone (taps, fillers, decaps) left out
+     - All
+     - For timing, simulation and equivalence at the top level.
+   * - ``anchovy_arc_pg.v``
+     - Netlist with supply pins
+     - ``write_verilog -include_pwr_gnd``, every cell
+     - All
+     - For LVS and power analysis at the top level.
+   * - ``anchovy_arc_ss.spef``, ``anchovy_arc_tt.spef``, ``anchovy_arc_ff.spef``
+     - Parasitics
+     - Copy of the flow's ``6_final.spef`` (OpenRCX with the kit's extraction rules)
+     - All
+     - The kit's extraction rules hold one corner, so the three files are the same extraction.
+   * - ``anchovy_arc_func.sdc``, ``anchovy_arc_shift.sdc``
+     - Flat constraints of the functional and the scan shift mode
+     - ``write_sdc`` after sourcing ``constraints/func.sdc`` or ``constraints/shift.sdc``
+     - SS
+     - The port delays count from the register clock pin that lies nearest the mean clock arrival at SS. The derates
+       name the SS library of the PHY (``fe_phy_ss``).
+
+Abstract
+--------
+
+The abstract obstructs every layer below M7 over the whole block. Signal pins lie on M4 and M5 at the block's edges.
+VDD and VSS are pins on the M9 straps of the block's mesh, and VDDA is a pin on the four M9 straps above the PHY, which
+the digital grid never touches. VDD and VSS also have sixteen pins each on M5 at the south edge (x = 56.4 to 72.9 um),
+where M5 straps of the SRAM grid reach the block's edge. M8 and M9 are obstructed only where the block's straps lie.
+
+Every third M7 track belongs to the top level. The tracks start 0.016 um from the block's west edge at a pitch of
+0.064 um, so a reserved track lies every 0.192 um, from the first track on. During routing the flow holds an obstruction
+one wire wide on each reserved track. These obstructions remain in ``6_final.odb``, since the flow removes them only
+from the DEF, and ``write_abstract_lef`` would merge them with the block's own wires into one M7 obstruction over the
+whole block. The script therefore removes them in its own session (the database is not written back), obstructs M7
+everywhere except 0.048 um on either side of each reserved track (half a wire and the minimum spacing), and writes the
+abstract with no bloat, since the bloat would close those gaps again. The block's wires on the tracks next to a
+reserved one end exactly at the edge of its gap.
+
+The merged M7 obstruction carries ``DESIGNRULEWIDTH 0.032``. Without it a router would take the obstruction's own
+width and ask the wide-metal spacing of 0.072 um from it, which would close the reserved tracks. The script stops if
+any M7 strap or non-default rule of the block is wider than a wire, since the mark would then be untrue.
+
+``scripts/check_abstract.py`` reads the abstract with the technology LEF and the platform's M7 track grid, and fails
+if an M7 pin or obstruction lies within a wire and its spacing of a reserved track, or if VDD, VSS or VDDA lacks M9
+pins. ``make views`` runs it on the abstract. ``make test-check-abstract`` shows that it passes the abstract as
+written and rejects an M7 obstruction over the whole block and an abstract without VDDA.
+
+Timing models
+-------------
+
+Each model session reads the corner's cell libraries (RVT, LVT and SLVT), the three SRAM libraries and the PHY view of
+that corner, then the parasitics and ``constraints/func.sdc`` with the clock tree taken as built. The SRAM libraries
+are typical only, so the SS and FF models rest on typical SRAM figures and are estimates there.
+
+``write_timing_model`` counts an input's driving cell into every arc of the model, so the constraints are read without
+their ``set_driving_cell`` and every input is an ideal driver. A top level that applies its own driver therefore
+counts it once. The model sets the port delays, the loads and the OCV derates aside by itself, so the top level
+applies its own derates to the model's arcs. ``build/views/anchovy_arc_<corner>.rpt`` gives the clock insertion and
+the transition at ``clk``, ``smp_data[0]`` and ``msg_in_valid`` for each session. The transitions read 0.
+
+The models carry no date and the same database gives the same files, so the committed copies can be compared with the
+ones just built.
+
+Runs
+----
+
+The views were built once from the routed database of the finish stage, and ``views/`` holds that abstract and those
+three models. ``make test-check-abstract`` passed the abstract and rejected both faults, and a second build of the SS
+model gave an identical file. The abstract reads back in OpenROAD with the technology LEF, and the models read back in
+OpenROAD. Both flat constraint files were read in OpenSTA on ``anchovy_arc.v`` with the SS libraries without a warning.
+Sign-off has not yet been run on these views.
+
+The script and the make rules were first tried on copies of the placed database and of the database after the clock
+tree. For such a trial the variables ``VIEWS_DIR``, ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_DONE`` are set on the make
+command line, and the parasitics come from ``estimate_parasitics -placement -spef_file``.
+
+The figures below come from the models of the routed database. They rest on typical SRAM figures, so they are
+estimates. Setup figures are negative because the clock tree's insertion lies inside the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc of the model (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion, min to max (rise)
+     - 376 to 523
+     - 268 to 381
+     - 206 to 298
+   * - ``clk`` to ``out_valid`` (rise, smallest load)
+     - 898
+     - 619
+     - 461
+   * - ``clk`` to ``out_data[0]`` (rise, smallest load)
+     - 677
+     - 473
+     - 355
+   * - ``smp_data[0]`` setup and hold (rise)
+     - -280, 319
+     - -207, 231
+     - -162, 182
+   * - ``msg_in_valid`` setup and hold (rise)
+     - -119, 329
+     - -99, 240
+     - -86, 186
