@@ -146,3 +146,4 @@ signoff: finish views
 	$(MAKE) --no-print-directory own-checks own-checks-faults; own=$$?; \
 	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]
 include flow/views.mk
+include flow/eco.mk

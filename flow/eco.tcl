@@ -1,0 +1,353 @@
+source flow/stage_report.tcl
+
+# libraries and the routed database
+source $::env(PLATFORM_TCL)
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# keep-out obstructions
+# The flow's final report deletes routing obstructions only after it has written the final
+# database, so they must still cover the PHY's keep-out here, or the router would cross it.
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin]
+      && [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} {
+    lappend obstructed [[$box getTechLayer] getName]
+  }
+}
+foreach layer {M1 M2 M3} {
+  if {$layer ni $obstructed} {
+    utl::error FLW 760 "the keep-out has no $layer obstruction in $::env(ECO_SOURCE)"
+  }
+}
+
+# extracted parasitics and constraints
+# The kit has one set of extraction rules, so one SPEF serves both corners. The SDC is read
+# after it because its port delays count from the clock arrivals that the parasitics give.
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  # the written database keeps no parasitics, like the flow's own
+  foreach net [[ord::get_db_block] getNets] {
+    $net destroyParasitics
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $::env(REPAIR_SDC)
+}
+
+proc report_corners {stage} {
+  utl::info FLW 761 [format "%s: setup %.1f ps at slow, hold %.1f ps at slow and %.1f ps at fast, setup tns %.1f ps" $stage \
+    [sta::worst_slack -scene slow -max] [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min] \
+    [sta::total_negative_slack -scene slow -max]]
+  report_stage $stage
+}
+
+define_process_corner -ext_model_index 0 X
+read_extracted $::env(OBJECTS_DIR)/eco_before.spef
+report_corners "eco before"
+
+# clock network
+# Nets and cells from the clock port down through buffers and clock gates. None of them may
+# change, so they are dont_touch during repair and compared after it.
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm clk] getNet]]
+  set cells {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend cells $inst
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return [list $nets $cells]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [join [lsort $pins]]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+lassign [clock_network] clock_nets clock_cells
+set clock_before {}
+foreach net $clock_nets {
+  dict set clock_before [$net getName] [net_pins $net]
+}
+foreach inst $clock_cells {
+  dict set clock_before [$inst getName] [[$inst getMaster] getName]
+}
+set protected {}
+foreach object [concat $clock_nets $clock_cells] {
+  if {![$object isDoNotTouch]} {
+    $object setDoNotTouch 1
+    lappend protected $object
+  }
+}
+utl::info FLW 762 "[llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
+
+# fillers out, state before repair
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before {}
+foreach net [signal_nets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# setup and hold repair
+# Unchanged nets keep their extracted parasitics, and the resizer estimates the nets that it
+# changes from their global routes. Registers and clock gates keep their size, so that no
+# clock pin moves.
+source flow/global_route_setup.tcl
+global_route -start_incremental
+est::set_parasitics_src global_routing
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells {*/*DFF* */SDF* */DHL* */DLL* */ICG*}]
+
+# output ports without a buffer
+# The last flop of some scan chains drives its scan_out port straight, and a port needs a buffer
+# of its own, so one is put in front of the port alone.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer
+  utl::info FLW 773 "[$bterm getName] gets a buffer, it was driven by [$driver getName]"
+}
+
+# slew and capacitance, then timing
+# The routed layout has 13 pins over the slow corner's 0.32 ns slew limit, on long scan wires.
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach object $protected {
+  $object setDoNotTouch 0
+}
+
+# legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# what changed
+set added 0
+set resized 0
+set moved 0
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[lrange [dict get $cells_before $name] 1 2] ne [$inst getLocation]} {
+    incr moved
+  } else {
+    continue
+  }
+  lappend changed_cells $inst
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+utl::info FLW 763 "repair: $added cells added, $resized resized, $moved moved, $removed removed"
+
+# changed nets
+# A net is routed again when it is new, when its pins changed or when one of its cells moved
+# or was resized.
+set touched {}
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# clock network unchanged
+lassign [clock_network] clock_nets clock_cells
+set clock_after {}
+foreach net $clock_nets {
+  dict set clock_after [$net getName] [net_pins $net]
+  if {[dict exists $touched [$net getName]]} {
+    utl::error FLW 764 "clock net [$net getName] would be routed again"
+  }
+}
+foreach inst $clock_cells {
+  dict set clock_after [$inst getName] [[$inst getMaster] getName]
+}
+if {$clock_after ne $clock_before} {
+  utl::error FLW 764 "the repair changed the clock network"
+}
+
+# nets with router markers
+# Nets that the base route left with markers are routed afresh as well, clock nets among them.
+set marker_nets 0
+set markers [open $::env(ECO_MARKERS)]
+foreach line [split [read $markers] \n] {
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach {source name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $touched $name]} {
+      dict set touched $name $net
+      incr marker_nets
+    }
+  }
+}
+close $markers
+utl::info FLW 772 "$marker_nets nets with router markers are routed again"
+
+# new guides for the changed nets
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 765 "[dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# detailed routing
+# A pin beside the patch can lose its access and stop the router with DRT-1231, although its
+# net was not touched. Such nets lose their wires too, and the router runs again.
+set clock_lengths {}
+foreach net $clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    dict set clock_lengths [$net getName] [[$net getWire] getLength]
+  }
+}
+set attempt 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0 || [incr attempt] > 2} {
+    utl::error FLW 766 "detailed routing stopped: $message"
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm [file tail $pin]] getNet]
+    } else {
+      set net [[$block findBTerm [file tail $pin]] getNet]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 767 "$pin has no access point, [$net getName] is routed again"
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+set unrouted 0
+foreach net [signal_nets] {
+  if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::error FLW 768 "$unrouted nets have no wires after detailed routing"
+}
+set rerouted_clocks 0
+dict for {name length} $clock_lengths {
+  if {[[[$block findNet $name] getWire] getLength] != $length} {
+    incr rerouted_clocks
+  }
+}
+utl::info FLW 769 "detailed routing: $violations violations, $rerouted_clocks clock nets changed length"
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# no cell in the keep-out
+set intruders 0
+foreach inst [$block getInsts] {
+  set cell [$inst getBBox]
+  if {![[$inst getMaster] isBlock] && [$cell xMin] < [$keepout xMax] && [$cell xMax] > [$keepout xMin]
+      && [$cell yMin] < [$keepout yMax] && [$cell yMax] > [$keepout yMin]} {
+    utl::warn FLW 770 "[$inst getName] lies in the keep-out"
+    incr intruders
+  }
+}
+if {$intruders > 0} {
+  utl::error FLW 771 "$intruders cells lie in the keep-out"
+}
+
+# timing after
+read_extracted $::env(OBJECTS_DIR)/eco_after.spef
+report_corners "eco after"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
