@@ -6,3 +6,43 @@ set_routing_layers -signal M2-M7 -clock M4-M6
 
 # capacity held back for detailed routing
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# output ports without a buffer
+# The last flop of some scan chains drives its scan_out port straight, and every port needs a buffer
+# of its own, so one is put in front of the port alone.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+  utl::info FLW 777 "[$bterm getName] gets a buffer, it was driven by [$driver getName]"
+  incr port_buffers
+}
+if {$port_buffers > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+
+# repair margins
+# Sign-off of run drt-3 read setup 11.5 ps and hold 28 ps worse than this stage's estimates, and
+# 13 scan pins over the slow corner's slew limit, so the repair after global routing aims past them.
+set ::env(SETUP_SLACK_MARGIN) 20
+set ::env(HOLD_SLACK_MARGIN) 40
+set ::env(SLEW_MARGIN) 20
