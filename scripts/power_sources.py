@@ -1,9 +1,8 @@
 """Writes signoff/power_sources.toml, the feed points of the static drop analysis.
 
-The chip's bumps are not known at block level, so VDD and VSS are fed as if from a staggered
-bump array with each rail's bumps 50 um apart and 16 um pads: every M9 stripe of the rail that
-passes under a pad gets three points there. VDDA is fed at the middle of each of its M9 stripes
-above the PHY.
+The block's M9 stripes are its VDD and VSS pins, which the chip's grid joins along their length,
+so each stripe gets a feed point every 21.6 um, two M8 pitches. VDDA is fed at the middle of each
+of its M9 stripes above the PHY.
 
     openroad -python -exit -no_init -no_splash scripts/power_sources.py DB OUT
 """
@@ -12,10 +11,7 @@ import sys
 
 import odb
 
-RAIL_PITCH = 50.0
-PAD_SIZE = 16.0
-RAIL_ORIGIN = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
-POINT_STEP = 6.0
+POINT_PITCH = 21.6
 
 
 def stripes(block, net_name, units):
@@ -30,21 +26,14 @@ def stripes(block, net_name, units):
     return sorted(found)
 
 
-def bump_points(net_stripes, origin, die):
+def stripe_points(net_stripes):
     points = []
-    bump_x = origin[0]
-    while bump_x < die[2]:
-        bump_y = origin[1]
-        while bump_y < die[3]:
-            for x_min, y_min, x_max, y_max in net_stripes:
-                if x_max < bump_x - PAD_SIZE / 2 or x_min > bump_x + PAD_SIZE / 2:
-                    continue
-                for step in (-POINT_STEP, 0.0, POINT_STEP):
-                    y = bump_y + step
-                    if y_min <= y <= y_max:
-                        points.append((round((x_min + x_max) / 2, 3), round(y, 3)))
-            bump_y += RAIL_PITCH
-        bump_x += RAIL_PITCH
+    for x_min, y_min, x_max, y_max in net_stripes:
+        count = max(1, int((y_max - y_min) / POINT_PITCH))
+        step = (y_max - y_min) / count
+        for index in range(count):
+            y = y_min + step * (index + 0.5)
+            points.append((round((x_min + x_max) / 2, 3), round(y, 3)))
     return points
 
 
@@ -54,14 +43,10 @@ def main():
     odb.read_db(db, db_path)
     block = db.getChip().getBlock()
     units = block.getDbUnitsPerMicron()
-    area = block.getDieArea()
-    die = (area.xMin() / units, area.yMin() / units, area.xMax() / units, area.yMax() / units)
 
     sources = {}
-    for net_name, origin in RAIL_ORIGIN.items():
-        sources[net_name] = bump_points(stripes(block, net_name, units), origin, die)
-        if len(sources[net_name]) < 10:
-            raise SystemExit(f"only {len(sources[net_name])} feed points on {net_name}")
+    for net_name in ("VDD", "VSS"):
+        sources[net_name] = stripe_points(stripes(block, net_name, units))
     sources["VDDA"] = [(round((x0 + x1) / 2, 3), round((y0 + y1) / 2, 3))
                        for x0, y0, x1, y1 in stripes(block, "VDDA", units)]
 
