@@ -64,10 +64,40 @@ if {$placed} {
     read_spef $spef
   }
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  set unannotated [expr {[regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : -1}]
-  check [expr {$unannotated == 0}] "every driver annotated with parasitics ($unannotated not)"
+
+  # Unused SRAM outputs drive nets without wires, so only drivers with loads must be annotated.
+  set unannotated -1
+  if {[regexp {Found (\d+) unannotated drivers} $annotation -> found]} {
+    set unannotated 0
+    set listing [lindex [regexp -inline {Found \d+ unannotated drivers\.?\n((?: \S+\n)*)} $annotation] 1]
+    set names [split [string trim $listing] \n]
+    if {$found > 0 && [llength $names] != $found} {
+      set unannotated $found
+      set names {}
+    }
+    foreach name $names {
+      set name [string trim $name]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        set pin [get_ports -quiet $name]
+      }
+      if {[llength $pin] == 0} {
+        incr unannotated
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0 || $net eq "NULL"} {
+        continue
+      }
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+          || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+        incr unannotated
+      }
+    }
+  }
+  check [expr {$unannotated == 0}] "every driver with loads annotated with parasitics ($unannotated not)"
 }
 
 # every scan flop clocked
