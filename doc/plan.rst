@@ -180,8 +180,9 @@ to eight delay cells on each pin.
 Clocking
 --------
 
-``clk`` enters at the south edge near the middle. The tree's trunk is built on M5 and M6, with a double-width rule,
-and its leaf nets may end on M4. A flop's clock pin reached only from M5 needs a via stack whose M4 and M5 pads break
+``clk`` enters at the south edge near the middle. The tree's trunk is built on M5 and M6 at double spacing and the
+default width, and its leaf nets may end on M4. A double-width trunk left Rect Only markers at its M5 via ends and broke
+M6.W.3 (no even multiple of the minimum width on vertical M6), so the width was dropped before detailed routing. A flop's clock pin reached only from M5 needs a via stack whose M4 and M5 pads break
 the kit's rule that those layers hold rectangles only. SRAM clock pins are taken off the tree builder's macro tree and
 hung on the register tree, each through a buffer of its own, so that the SRAMs are not clocked far ahead of their
 flops. The gated branches get up to three buffers ahead of each clock gate, which brings the gated flops to the
@@ -240,6 +241,26 @@ The die is a rectangle of about 2:1, long side east-west, sized from the first s
 six-tap netlist and gives a die of 253.152 x 131.760 um (1.92:1) with a core inset of 1.08 um, at 52.0% of the core.
 That is wider than a plain 2:1 at 52%, since the field's channels and the row of controller slot, keep-out and PHY
 along its north side set the width (run record *First placement*).
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit 9ebab7f, and the outline with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 253.152 x 131.760 um, 33,355.3 um\ :sup:`2`
+   * - Core
+     - 250.992 x 129.600 um, 32,528.6 um\ :sup:`2`
+   * - Utilization of the core
+     - 52.0% at the floorplan, 54% placed, 56% after the clock tree and global route
+
+After the freeze an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its
+commit names that reason.
 
 .. list-table::
    :header-rows: 1
