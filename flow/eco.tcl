@@ -273,6 +273,15 @@ dict for {name net} $touched {
 utl::info FLW 765 "[dict size $touched] nets rerouted"
 global_route -end_incremental
 
+# guides of the changed nets only
+# The router routes every net that has guides again from its guides, beside the net's old wires,
+# which gave over a million markers in the first pass. Nets that keep their wires lose their guides.
+foreach net [signal_nets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net clearGuides
+  }
+}
+
 # detailed routing
 # A pin beside the patch can lose its access and stop the router with DRT-1231, although its
 # net was not touched. Such nets lose their wires too, and the router runs again.
