@@ -36,6 +36,7 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 if {$port_buffers > 0} {
+  global_connect
   detailed_placement
   check_placement -verbose
 }
