@@ -143,7 +143,7 @@ include signoff/checks.mk
 # the whole flow to GDS, then the sign-off command and the project's own checks
 signoff: finish views
 	signoff run signoff/anchovy_arc.toml -j $(NUM_CORES); verdict=$$?; \
-	$(MAKE) --no-print-directory own-checks own-checks-faults; own=$$?; \
+	$(MAKE) -k --no-print-directory own-checks own-checks-faults; own=$$?; \
 	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]
 include flow/views.mk
 include flow/eco.mk
