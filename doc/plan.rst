@@ -257,7 +257,7 @@ The RTL is frozen at commit 9ebab7f, and the outline with it.
    * - Core
      - 250.992 x 129.600 um, 32,528.6 um\ :sup:`2`
    * - Utilization of the core
-     - 52.0% at the floorplan, 54% placed, 56% after the clock tree and global route
+     - 52.0% at the floorplan, 54% placed, 55.7% routed (run drt-4)
 
 After the freeze an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its
 commit names that reason.

@@ -118,5 +118,41 @@ until global routing has run. Area is the standard-cell area without taps and ma
      - 0
      - 1,695
      - n/a
+   * - drt-2
+     - 24fd8d9
+     - detailed route, 64 passes, no database written
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 19
+     - 56,214 cells
+   * - drt-3
+     - e1f1363
+     - GDS
+     - -11.5 (sign-off)
+     - -0.200 (sign-off)
+     - -17.0 (sign-off, -18.5 at SS)
+     - 0
+     - 0 router, 2 DRC
+     - 56,360 cells, 7,660 um2
+   * - eco-1
+     - e1f1363, ECO script of 44b33ea without its slew and port steps
+     - ECO detailed route, stopped in the first pass
+     - -15.6 before
+     - -0.334 before
+     - -17.0 before
+     - n/a
+     - over 10\ :sup:`6`
+     - +731 cells
+   * - drt-4
+     - 267c9ac, clean clone
+     - GDS, whole sign-off (signoff-2)
+     - +4.9
+     - 0
+     - -14.4 (-13.8 at SS)
+     - 0
+     - 0 router, 0 DRC
+     - 56,976 cells, 7,691 um2
 
-The records are *First synthesis and the tap count* (synth-1, synth-2) and *First placement* (place-1 to place-3) and *Clock tree and routing* (cts-1 to drt-ndr).
+The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr) and *First routed layout and sign-off* (drt-2 onwards).

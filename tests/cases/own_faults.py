@@ -19,18 +19,28 @@ def scan_flops():
 
 
 def chain_flop(chain, position):
-    # the flop at a position of a chain, found by walking from scan_in through buffers
+    # the flop at a position of a chain, found by walking from scan_in through buffer trees
     net = block.findBTerm(f"scan_in[{chain}]").getNet()
     flop = None
     for _ in range(position + 1):
-        while True:
-            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        frontier = [net]
+        seen = {net.getName()}
+        flop = None
+        while frontier and flop is None:
+            current = frontier.pop(0)
+            loads = [iterm for iterm in current.getITerms() if iterm.isInputSignal()]
             scan_pins = [iterm for iterm in loads if iterm.getMTerm().getName() == "SI"]
             if scan_pins:
                 flop = scan_pins[0].getInst()
                 break
-            buffers = [iterm.getInst() for iterm in loads if iterm.getInst().getMaster().getName().startswith(("BUF", "HB"))]
-            net = buffers[0].findITerm("Y").getNet()
+            for iterm in loads:
+                if iterm.getInst().getMaster().getName().startswith(("BUF", "HB")):
+                    output = iterm.getInst().findITerm("Y").getNet()
+                    if output is not None and output.getName() not in seen:
+                        seen.add(output.getName())
+                        frontier.append(output)
+        if flop is None:
+            raise SystemExit(f"chain {chain} ends before position {position}")
         net = flop.findITerm("QN").getNet()
     return flop
 
