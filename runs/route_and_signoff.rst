@@ -149,7 +149,8 @@ clean after the seventh pass (16,135, 1,568, 836, 35, 3, 3 and 0 markers).
 The two port buffers were added after the supplies had been connected, so their supply pins are on no net. Sign-off's
 grid check names them, and its drop analysis stops on them, so drt-4 has no drop figure. The hook now connects them.
 Gate-level simulation, equivalence, crossings, LVS, routing, coverage and mutants passed. The project's own checks
-passed on the routed netlist, apart from the shift-mode timing, whose hold misses are sign-off's.
+passed on the routed netlist, apart from the shift-mode timing, whose hold misses are sign-off's. Each of them rejected
+its planted faults on that layout (12 of 12). ``signoff run --record`` on drt-4 wrote ``runs/signoff.csv``.
 
 eco-2 and eco-3
 ---------------
