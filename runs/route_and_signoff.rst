@@ -160,6 +160,12 @@ beside its old wires. With 20 nets' wires destroyed and every other net's guides
 at 40% of its tiles. The ECO now clears the guides of the nets that it keeps. On drt-4 its ``repair_design`` then
 stopped with RSZ-0074 (eco-2), and it was left out, since that layout meets the slew limit.
 
+eco-3 then repaired drt-4 (497 cells added, 113 resized, 1,211 nets to route again; hold repair warned RSZ-0064,
+unable to repair all hold checks within margin) and routed with the guides cleared. Its first pass again showed no
+marker up to 20% of its tiles and 669,657 at 30%, and it was stopped. The probe, which did not take the fillers out
+and ran no incremental global route, stayed clean there, so the cause lies in one of those two steps and is still
+open.
+
 Fixes for the next run
 ----------------------
 

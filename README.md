@@ -69,9 +69,10 @@ the run table and the records of the runs.
 ## Open items
 
 - Hold misses of up to 14.4 ps at 120 endpoints at FF (the PHY's command pins and scan inputs), 23 at SS and 18 at
-  TT. `make eco` repairs them on the routed database. Its first run routed every net again and was stopped, which
-  is fixed; its second stopped in `repair_design`, which is now left out. No ECO has yet run through, so
-  `make signoff` does not include it.
+  TT. `make eco` is meant to repair them on the routed database, but no ECO run has finished. Its detailed route
+  jumps to over 600,000 markers at 30% of its first pass, although a probe without the filler removal and the
+  incremental global route stayed clean (run record *First routed layout and sign-off*). `make signoff` does not
+  include it.
 - The static drop misses 2.5% at the PHY, which draws its 12 mA through M7 alone, and comes close at the
   histogram SRAMs, where sign-off adds the SRAM views' own clock power (3.0 mW per clock pin) to the 4 mA per SRAM of
   the specification. The PHY needs more M7 and M8 strapping around its keep-out, which reruns the flow from the
