@@ -154,5 +154,14 @@ until global routing has run. Area is the standard-cell area without taps and ma
      - 0
      - 0 router, 0 DRC
      - 56,976 cells, 7,691 um2
+   * - eco-3
+     - 19fc051, on drt-4
+     - ECO detailed route, stopped in the first pass
+     - +4.9 before
+     - 0 before
+     - -14.4 before
+     - n/a
+     - 669,657 at 30% of the pass
+     - +497 cells
 
 The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr) and *First routed layout and sign-off* (drt-2 onwards).
