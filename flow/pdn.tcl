@@ -31,15 +31,21 @@ while {[lindex $m7_tracks $index] - $m7_half_width < [$phy_box xMin]} {
 set phy_offset [expr {([lindex $m7_tracks $index] - $m7_half_width - $core_west) / 1000.0}]
 set phy_straps [expr {int([$phy_box getDX] / (6.0 * $m7_pitch))}]
 
-# The digital M8 and M9 mesh must stop short of the PHY, whose analog M8 bar and M9 feed
-# points lie above it, so both layers are blocked there while the core grid is drawn.
-set margin 2000
+# M9 above the PHY is VDDA's, so the digital M9 is blocked over the PHY's outline while the core grid
+# is drawn. The straps beside it then run the whole height of the block.
 set mesh_blockages {}
-foreach layer {M8 M9} {
-  lappend mesh_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [expr {[$phy_box xMin] - $margin}] [expr {[$phy_box yMin] - $margin}] \
-    [expr {[$phy_box xMax] + $margin}] [$phy_box yMax]]
-}
+lappend mesh_blockages [odb::dbObstruction_create $block [$tech findLayer M9] \
+  [$phy_box xMin] [$phy_box yMin] [$phy_box xMax] [$phy_box yMax]]
+
+# M8 across the PHY
+# The PHY draws 12 mA from its M6 bars. M8 straps cross it on both sides of its analog M8 bar and carry
+# that current out to the M9 straps beside it. pdngen trims a strap that comes within about 2 um of the
+# bar, so the strap below the bar keeps 2.4 um, and the pitch leaves two straps above it.
+set analog_bar [[[$block findInst u_phy] findITerm VDDA] getBBox]
+set core_south [[$block getCoreArea] yMin]
+set m8_pitch 6.0
+set vdd_below_bar [expr {([$analog_bar yMin] - $core_south) / 1000.0 - 2.4 - 0.8}]
+set m8_offset [expr {fmod($vdd_below_bar - 3.0, $m8_pitch)}]
 
 # core grid, M9 straps are the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -49,8 +55,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr {42 * $m7_pitch / 1000.0}] \
   -offset $m7_offset -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch $m8_pitch -offset $m8_offset -nets {VSS VDD}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -58,8 +64,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The PHY draws its 12 mA from M7 alone, since M8 stops short of it, so every gap above it
-# carries a strap, and the column runs down to the mesh.
+# Every gap above the PHY carries an M7 strap, joined to its M6 bars below and to the M8 straps above.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr {6 * $m7_pitch / 1000.0}] \
   -offset $phy_offset -number_of_straps $phy_straps -nets {VDD VSS}
 

@@ -227,9 +227,19 @@ if vdda is not None:
     cells = [(plain(inst.getName()), layer) for layer, box, _ in vdda_shapes if layer not in MESH_LAYERS
              for inst in block.getInsts() if inst != phy and overlaps(rect(inst.getBBox()), box)]
     check(not cells, f"no VDDA shape below M8 over another instance ({len(cells)} found {cells[:3]})")
-over_phy = [(name, layer, box) for name, layer, box, kind in mesh_shapes if overlaps(box, phy_box)]
-check(not over_phy, f"the digital M8 and M9 mesh does not cross the PHY ({len(over_phy)} shapes"
+# M9 above the PHY is VDDA's. Digital M8 may cross the PHY, clear of its analog bar by the wide-metal spacing.
+over_phy = [(name, layer, box) for name, layer, box, kind in mesh_shapes if layer == "M9" and overlaps(box, phy_box)]
+check(not over_phy, f"the digital M9 mesh does not cross the PHY ({len(over_phy)} shapes"
       + "".join(f"; {name} on {layer} at {where(box)}" for name, layer, box in over_phy[:3]) + ")")
+bar_clearance = dbu
+analog_m8 = [box for layer, box, _ in vdda_shapes if layer == "M8"]
+analog_m8 += [box for layer, box in (pin_boxes if vdda is not None else []) if layer == "M8"]
+near_bar = [(name, box) for name, layer, box, kind in mesh_shapes if layer == "M8"
+            for vdda_box in analog_m8
+            if overlaps(box, (vdda_box[0] - bar_clearance, vdda_box[1] - bar_clearance,
+                               vdda_box[2] + bar_clearance, vdda_box[3] + bar_clearance))]
+check(not near_bar, f"digital M8 keeps {um(bar_clearance):.1f} um from VDDA's M8 ({len(near_bar)} shapes closer"
+      + "".join(f"; {name} at {where(box)}" for name, box in near_bar[:3]) + ")")
 
 # pins by edge
 sides = {}

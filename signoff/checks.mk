@@ -42,7 +42,7 @@ OWN_FAULT_RUNS = \
 	scan_enable_cut:scan_shift chain_open:scan_shift phy_reset_free:scan_shift \
 	out_valid_open:four_state \
 	slvt_swap:layout keepout_cell:layout keepout_wire:layout reserved_track:layout vdda_touch:layout \
-	mesh_over_phy:layout pin_side:layout \
+	mesh_over_phy:layout m8_near_bar:layout pin_side:layout \
 	unclocked_flop:timing
 OWN_FAULTS = $(OWN_WORK)/faults
 own-checks-faults:

@@ -134,7 +134,12 @@ elif fault == "vdda_touch":
 elif fault == "mesh_over_phy":
     # a VDD strap on M9 across the PHY
     special_box("VDD", "M9", phy_box.xMin() + 4 * dbu, phy_box.yMin(), phy_box.xMin() + 4 * dbu + 1600, phy_box.yMax())
-    expect = "FAIL: the digital M8 and M9 mesh does not cross the PHY"
+    expect = "FAIL: the digital M9 mesh does not cross the PHY"
+elif fault == "m8_near_bar":
+    # a VSS strap on M8 across the PHY, 0.5 um below its analog bar
+    bar = phy.findITerm("VDDA").getBBox()
+    special_box("VSS", "M8", phy_box.xMin(), bar.yMin() - 2100, phy_box.xMax(), bar.yMin() - 500)
+    expect = "FAIL: digital M8 keeps 1.0 um from VDDA's M8"
 elif fault == "pin_side":
     # out_valid moved to the west edge
     die = block.getDieArea()
