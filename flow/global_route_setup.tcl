@@ -36,10 +36,11 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 if {$port_buffers > 0} {
-  global_connect
   detailed_placement
   check_placement -verbose
 }
+source flow/stage_report.tcl
+connect_supplies "port buffers"
 
 # repair margins
 # Sign-off of run drt-3 read setup 11.5 ps worse than this stage's estimates, and 13 scan pins over

@@ -30,3 +30,21 @@ proc report_stage {stage} {
     [expr {100.0 * [dict get $counts SL] / $total}]]
   report_design_area
 }
+
+# supplies of the cells that a stage added
+# Every stage that inserts cells joins them to VDD and VSS before it writes its database.
+proc connect_supplies {stage} {
+  global_connect
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $unconnected] > 0} {
+    utl::error FLW 778 "$stage: [llength $unconnected] supply pins on no net, first [lindex $unconnected 0]"
+  }
+  utl::info FLW 779 "$stage: every supply pin is on a net"
+}
