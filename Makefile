@@ -24,7 +24,7 @@ synth_inputs = flow/config.mk flow/arc_clock_gate.v flow/synth_checks.tcl flow/c
 floorplan_inputs = flow/floorplan.py flow/floorplan_outline.tcl flow/floorplan_objects.tcl flow/pdn.tcl flow/pdn_pins.tcl \
 	flow/scan_swap.tcl
 place_inputs = flow/global_place_checks.tcl flow/scan_stitch.tcl flow/detail_place_checks.tcl
-cts_inputs = flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/stage_report.tcl
+cts_inputs = flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_delays.tcl flow/stage_report.tcl
 route_inputs = flow/route.mk flow/global_route_setup.tcl flow/global_route_report.tcl flow/stage_report.tcl \
 	flow/detail_route_setup.tcl flow/detail_route_joins.tcl
 finish_inputs = flow/finish.mk flow/final_report_setup.tcl flow/final_report.tcl flow/stage_report.tcl

@@ -136,6 +136,11 @@ estimate_parasitics -placement
 # which drags the mean arrival that the port budgets count from away from the port registers
 # on the free-running tree. Buffers ahead of a gate's clock pin bring its branch level with
 # them, compared by late arrivals at the slow corner.
+# The free-running tree's trunk nets run 135 to 146 um with the double-spacing rule, which the
+# estimate here does not see. In run drt-3 that tree arrived 27.7 ps sooner after routing than
+# estimated at SS, while the gated branches moved by 2.9 ps, and every hold miss at sign-off was a
+# hop from a free-running flop to a gated one. So the branches are levelled with the routed tree.
+set trunk_gap 25.0
 proc flop_clocks {net} {
   set pins {}
   set nets [list $net]
@@ -175,16 +180,18 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   set name [string map {. _ \\ "" [ "" ] ""} [$inst getName]]
-  set lag [expr {$free_mean - [mean_late_arrival $gated]}]
+  set lag [expr {$free_mean - $trunk_gap - [mean_late_arrival $gated]}]
   set count 0
   while {$lag > 10.0 && $count < 8} {
     incr count
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$inst getName]/CLK] -location $location \
       -buffer_name clkdelay_${name}_$count -net_name clkdelay_${name}_$count
-    set lag [expr {$free_mean - [mean_late_arrival $gated]}]
+    set lag [expr {$free_mean - $trunk_gap - [mean_late_arrival $gated]}]
   }
   utl::info FLW 749 "[$inst getName]: $count buffers ahead of its clock pin, branch [format %.1f $lag] ps ahead"
 }
+
+source flow/cts_delays.tcl
 
 report_clock_skew -digits 1
 report_checks -to [get_pins u_phy/cmd_valid] -path_delay min -scenes fast -format full_clock_expanded -digits 1
@@ -194,6 +201,7 @@ report_stage "tree before repair"
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+connect_supplies "tree repair"
 estimate_parasitics -placement
 
 # double width on the trunk

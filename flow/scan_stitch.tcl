@@ -17,6 +17,22 @@ if {$flop_count < $chain_count} {
 }
 set flops [lsort -integer -index 1 $flops]
 
+# flops of one clock branch in one run
+# A hop from one clock gate's branch to another's, or to the free-running tree, sees the skew between
+# them, which is larger than within a branch. So each half of a strip takes the flops of one branch
+# after another, each branch in the half's own direction, and a chain crosses branches a few times only.
+proc branch_runs {members} {
+  set runs [dict create]
+  foreach member $members {
+    dict lappend runs [[[[lindex $member 0] findITerm CLK] getNet] getName] $member
+  }
+  set ordered {}
+  dict for {branch run} $runs {
+    lappend ordered {*}$run
+  }
+  return $ordered
+}
+
 # chains in the west-to-east order of their scan_in ports
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -31,8 +47,8 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   set last [expr {($strip + 1) * $flop_count / $chain_count - 1}]
   set members [lrange $flops $first $last]
   set half [expr {[llength $members] / 2}]
-  set north [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-  set south [lsort -integer -index 2 -decreasing [lrange $members $half end]]
+  set north [branch_runs [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]]
+  set south [branch_runs [lsort -integer -index 2 -decreasing [lrange $members $half end]]]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous == "NULL"} {
