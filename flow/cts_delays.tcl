@@ -24,7 +24,11 @@ foreach pin [get_pins {u_phy/cmd_valid u_phy/cmd_data[*]}] {
   while {$count < 8 && [pin_slack $pin min fast] < $phy_hold_target && [pin_slack $pin max slow] > $phy_setup_floor} {
     incr count
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location -buffer_name phy_delay -net_name phy_delay
-    [[[$iterm getNet] getFirstOutput] getInst] setDoNotTouch 1
+    # supplies first, since a dont_touch cell takes no new connection
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setDoNotTouch 1
   }
   utl::info FLW 751 [format "%s: %d delay buffers, hold %.1f ps at fast, setup %.1f ps at slow" [get_full_name $pin] $count \
     [pin_slack $pin min fast] [pin_slack $pin max slow]]

@@ -27,9 +27,14 @@ foreach bterm [$block getBTerms] {
     continue
   }
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer
+  # supplies first, since a dont_touch cell takes no new connection: run drt-4 left these two
+  # buffers off VDD and VSS
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
+      set buffer [$iterm getInst]
+      [$buffer findITerm VDD] connect [$block findNet VDD]
+      [$buffer findITerm VSS] connect [$block findNet VSS]
+      $buffer setDoNotTouch 1
     }
   }
   utl::info FLW 777 "[$bterm getName] gets a buffer, it was driven by [$driver getName]"
