@@ -16,6 +16,7 @@ eco: $(ECO_STAMPS)/eco.done
 $(ECO_STAMPS)/eco.done: $(WORK)/stamps/base/finish.done $(ECO_STAMPS)/eco.hash
 	$(ECO_ORFS) clean_finish
 	$(ECO_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(WORK)/results/asap7/anchovy_arc/base/6_final.odb \
+		ECO_SPEF=$(WORK)/results/asap7/anchovy_arc/base/6_final.spef \
 		ECO_MARKERS=$(WORK)/reports/asap7/anchovy_arc/base/5_route_drc.rpt
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report

@@ -54,8 +54,14 @@ proc report_corners {stage} {
   report_stage $stage
 }
 
-define_process_corner -ext_model_index 0 X
-read_extracted $::env(OBJECTS_DIR)/eco_before.spef
+# The base layout's own parasitics stand for the layout before repair. Extracting in this session
+# would rewrite every net's wires as paths through extra vias without their patches, and the router
+# then read them as 670,000 violations in its first pass (eco-3).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+source $::env(REPAIR_SDC)
 report_corners "eco before"
 
 # clock network
@@ -274,8 +280,7 @@ utl::info FLW 765 "[dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # guides of the changed nets only
-# The router routes every net that has guides again from its guides, beside the net's old wires,
-# which gave over a million markers in the first pass. Nets that keep their wires lose their guides.
+# Nets that keep their wires lose their guides, so that the router works on the changed nets alone.
 foreach net [signal_nets] {
   if {![dict exists $touched [$net getName]]} {
     $net clearGuides
@@ -338,7 +343,7 @@ utl::info FLW 769 "detailed routing: $violations violations, $rerouted_clocks cl
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
-global_connect
+connect_supplies "eco"
 
 # no cell in the keep-out
 set intruders 0
@@ -354,9 +359,10 @@ if {$intruders > 0} {
   utl::error FLW 771 "$intruders cells lie in the keep-out"
 }
 
-# timing after
-read_extracted $::env(OBJECTS_DIR)/eco_after.spef
-report_corners "eco after"
-
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# timing after, once the database is written
+define_process_corner -ext_model_index 0 X
+read_extracted $::env(OBJECTS_DIR)/eco_after.spef
+report_corners "eco after"
