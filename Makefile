@@ -140,10 +140,10 @@ test:
 # the project's own checks of what the sign-off command does not measure
 include signoff/checks.mk
 
-# the whole flow to GDS, then the sign-off command and the project's own checks
-signoff: finish views
+# the whole flow to GDS and the timing ECO on it, then the sign-off command and the project's own checks
+signoff: eco views
 	signoff run signoff/anchovy_arc.toml -j $(NUM_CORES); verdict=$$?; \
 	$(MAKE) -k --no-print-directory own-checks own-checks-faults; own=$$?; \
 	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]
-include flow/views.mk
 include flow/eco.mk
+include flow/views.mk

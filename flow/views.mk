@@ -1,9 +1,10 @@
 # hand-off views
 VIEWS_DIR ?= build/views
-VIEWS_ODB ?= $(RESULTS)/6_final.odb
-VIEWS_GDS ?= $(RESULTS)/6_final.gds
-VIEWS_SPEF ?= $(RESULTS)/6_final.spef
-VIEWS_DONE ?= $(STAMPS)/finish.done
+# from the ECO's database, which sign-off reads
+VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
+VIEWS_SPEF ?= $(ECO_RESULTS)/6_final.spef
+VIEWS_DONE ?= $(ECO_STAMPS)/eco.done
 VIEWS_INPUTS = $(VIEWS_DONE) scripts/write_views.tcl constraints/flow.sdc
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/anchovy_arc,.gds .lef .v _pg.v _func.sdc _shift.sdc \
@@ -67,6 +68,6 @@ test-check-abstract: $(VIEWS_DIR)/anchovy_arc.lef
 
 # committed copies, from the routed database only
 views-commit: views
-	@test "$(VIEWS_ODB)" = "$(RESULTS)/6_final.odb" || { echo "views-commit takes views of $(RESULTS)/6_final.odb only"; exit 1; }
+	@test "$(VIEWS_ODB)" = "$(ECO_RESULTS)/6_final.odb" || { echo "views-commit takes views of $(ECO_RESULTS)/6_final.odb only"; exit 1; }
 	cp $(VIEWS_DIR)/anchovy_arc.lef views/anchovy_arc.lef
 	for corner in ss tt ff; do cp $(VIEWS_DIR)/anchovy_arc_$$corner.lib views/anchovy_arc_$$corner.lib; done

@@ -4,8 +4,9 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/anchovy_arc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/anchovy_arc/base/6_final.odb"
-gds = "build/flow/results/asap7/anchovy_arc/base/6_final.gds"
+# the timing ECO's database and layout, on the base flow's routed block
+odb = "build/flow/results/asap7/anchovy_arc/eco/6_final.odb"
+gds = "build/flow/results/asap7/anchovy_arc/eco/6_final.gds"
 
 [[mode]]
 name = "func"

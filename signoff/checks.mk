@@ -1,9 +1,9 @@
 # the project's own checks of what signoff does not measure
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
-OWN_RESULTS ?= build/flow/results/asap7/anchovy_arc/base
+OWN_RESULTS ?= build/flow/results/asap7/anchovy_arc/eco
 OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
-OWN_SYNTH_ODB ?= $(OWN_RESULTS)/1_synth.odb
+OWN_SYNTH_ODB ?= build/flow/results/asap7/anchovy_arc/base/1_synth.odb
 OWN_SPEF_DIR ?= build/signoff/anchovy_arc/parasitics
 OWN_WORK ?= build/own_checks
 OWN_THREADS ?= 4
