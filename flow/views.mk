@@ -16,8 +16,8 @@ views_libs_tt = $(call flow_setting,TC_NLDM_LIB_FILES) $(call flow_setting,MACRO
 views_libs_ff = $(call flow_setting,FAST_LIB_FILES)
 WRITE_VIEW = ODB=$(VIEWS_ODB) $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/write_views.tcl
 
-.PHONY: views check-abstract test-check-abstract views-commit
-views: $(VIEW_FILES) check-abstract
+.PHONY: views check-abstract test-check-abstract check-model-arcs test-check-model-arcs views-commit
+views: $(VIEW_FILES) check-abstract check-model-arcs
 
 # Only one OpenROAD session runs at a time.
 .NOTPARALLEL: views
@@ -65,6 +65,40 @@ test-check-abstract: $(VIEWS_DIR)/anchovy_arc.lef
 			echo "check_abstract rejects $$fault: $$(grep -m1 FAIL $(VIEWS_DIR)/faults/$$fault.log)"; \
 		fi; \
 	done
+
+# model arcs against the flat layout, one session a corner
+CHECK_MODEL_ARCS = ODB=$(VIEWS_ODB) SPEF=$(VIEWS_SPEF) OPENROAD=$(OPENROAD) \
+	$(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/check_model_arcs.tcl
+check-model-arcs: check-model-arcs-ss check-model-arcs-tt check-model-arcs-ff
+
+check-model-arcs-%: $(VIEWS_DIR)/anchovy_arc_%.lib scripts/check_model_arcs.tcl
+	@rm -f $(VIEWS_DIR)/model_arcs_$*.rpt
+	@CORNER=$* LIBS='$(views_libs_$*)' MODEL=$< REPORT=$(VIEWS_DIR)/model_arcs_$*.rpt \
+		$(CHECK_MODEL_ARCS) > $(VIEWS_DIR)/model_arcs_$*.log 2>&1; status=$$?; \
+		cat $(VIEWS_DIR)/model_arcs_$*.rpt 2>/dev/null || tail -5 $(VIEWS_DIR)/model_arcs_$*.log; exit $$status
+
+# The setup of smp_data[0] must pass on the SS model as written and fail with its setup tables doubled.
+test-check-model-arcs: $(VIEWS_DIR)/anchovy_arc_ss.lib scripts/check_model_arcs.tcl
+	@mkdir -p $(VIEWS_DIR)/faults
+	@CORNER=ss LIBS='$(views_libs_ss)' MODEL=$< REPORT=$(VIEWS_DIR)/faults/model_arcs_clean.rpt \
+		$(CHECK_MODEL_ARCS) > $(VIEWS_DIR)/faults/model_arcs_clean.log 2>&1 || true
+	@grep -q '^smp_data\[0\] setup .* ok$$' $(VIEWS_DIR)/faults/model_arcs_clean.rpt || \
+		{ echo "check_model_arcs fails smp_data[0] on the SS model as written, see $(VIEWS_DIR)/faults/model_arcs_clean.rpt"; exit 1; }
+	@echo "check_model_arcs passes the setup of smp_data[0] on the SS model as written"
+	@awk '/pin\("smp_data\[0\]"\)/ { pin = 1 } pin && /setup_rising/ { setup = 1 } \
+		setup && /values/ { match($$0, /"[^"]*"/); value = substr($$0, RSTART + 1, RLENGTH - 2); \
+		sub(/"[^"]*"/, "\"" sprintf("%.5f", 2 * value) "\""); } \
+		pin && /^    }/ { pin = 0; setup = 0 } { print }' $< > $(VIEWS_DIR)/faults/setup_doubled.lib
+	@! cmp -s $< $(VIEWS_DIR)/faults/setup_doubled.lib || { echo "the SS model has no setup of smp_data[0] to double"; exit 1; }
+	@if CORNER=ss LIBS='$(views_libs_ss)' MODEL=$(VIEWS_DIR)/faults/setup_doubled.lib \
+		REPORT=$(VIEWS_DIR)/faults/model_arcs_setup_doubled.rpt \
+		$(CHECK_MODEL_ARCS) > $(VIEWS_DIR)/faults/model_arcs_setup_doubled.log 2>&1; then \
+		echo "check_model_arcs passed the fault setup_doubled"; exit 1; \
+	elif ! grep -q '^smp_data\[0\] setup .*FAIL' $(VIEWS_DIR)/faults/model_arcs_setup_doubled.rpt; then \
+		echo "check_model_arcs failed setup_doubled without failing smp_data[0], see $(VIEWS_DIR)/faults/model_arcs_setup_doubled.rpt"; exit 1; \
+	else \
+		echo "check_model_arcs rejects setup_doubled: $$(grep -m1 '^smp_data\[0\] setup' $(VIEWS_DIR)/faults/model_arcs_setup_doubled.rpt)"; \
+	fi
 
 # committed copies, from the routed database only
 views-commit: views

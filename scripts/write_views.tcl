@@ -111,13 +111,18 @@ if {$::env(VIEW) eq "constraints"} {
 }
 
 # timing model
-# write_timing_model counts an input's driving cell into every arc, so the constraints are read here without
-# set_driving_cell and every input is an ideal driver. The model sets aside port delays, loads and derates itself.
+# write_timing_model counts an input's driving cell into every arc, and an output's load into the clock-to-output
+# arrival on top of the load table, so the constraints are read here without set_driving_cell and set_load. Every
+# input is an ideal driver and every output unloaded. The model sets aside port delays and derates itself.
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} {}
+rename ::set_load ::sdc_set_load
+proc ::set_load {args} {}
 source $::env(SDC)
 rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
+rename ::set_load {}
+rename ::sdc_set_load ::set_load
 
 # ideal inputs and the tree's insertion
 set report $::env(REPORT)
