@@ -186,7 +186,9 @@ M6.W.3 (no even multiple of the minimum width on vertical M6), so the width was 
 the kit's rule that those layers hold rectangles only. SRAM clock pins are taken off the tree builder's macro tree and
 hung on the register tree, each through a buffer of its own, so that the SRAMs are not clocked far ahead of their
 flops. The gated branches get up to three buffers ahead of each clock gate, which brings the gated flops to the
-free-running ones' arrival and the port registers within the bar below. Registers on port paths sit within 44 ps of the mean clock arrival, which is 5% of the
+free-running ones' arrival and the port registers within the bar below. The free-running tree's trunk nets run up to
+146 um at double spacing, which the estimate after the tree does not see, and they arrive about 28 ps sooner once
+routed (run drt-3), so the gated branches are levelled 25 ps ahead of the estimated free-running mean. Registers on port paths sit within 44 ps of the mean clock arrival, which is 5% of the
 period, and the tree aims at 30 ps of skew. Clock gates come from ``arc_clock_gate``, one per unit enable (look-ahead
 buffer and equalizer on the accepted word, the histogram lanes, the detector windows), with their test enable on
 ``scan_en``. Every gate is enabled while its unit is in reset, since a synchronous reset needs clock edges.
@@ -195,7 +197,9 @@ Sign-off times ``func`` and ``shift`` with ``scan_en`` held by case analysis. Th
 own, with the 889 ps clock and ``scan_en`` left free. An ICG whose test enable is held at 1 passes no edge in OpenSTA,
 so repair from the ``shift`` SDC would leave the shift paths behind the gates unrepaired.
 
-Scan is full scan in eight chains balanced to within one flop, stitched by placement. The flow's scan insertion cannot
+Scan is full scan in eight chains balanced to within one flop, stitched by placement. Each chain takes the flops of
+one clock branch after another, so that few of its hops cross from one branch to another. Those hops get 30 ps of hold
+at both corners after the tree is built. The flow's scan insertion cannot
 map ASAP7's flops, so the project's own script swaps in the scan flops. While ``scan_en`` is 1, the block holds the
 PHY's reset asserted and ``cmd_valid`` low.
 
@@ -304,10 +308,14 @@ Layers and power
 ----------------
 
 Signals use M1 to M7. Every third M7 track is obstructed across the whole block for the top level's buses, and the
-block's abstract leaves those tracks free. Power uses the M1 and M2 rails, a grid on M5 and M6 sized by the IR budget,
-and an M8 and M9 mesh whose M9 stripes are the block's VDD and VSS pins. No power via stack lands on a reserved M7
-track. The PHY's analog supply VDDA has its own M9 stripes above the PHY, down to the PHY's M8 pin, and the digital M8
-and M9 mesh stops short of the PHY. The IR budget of 2.5% per rail is the block's share. At the top level the chip's
-own drop comes on top.
+block's abstract leaves those tracks free. Power uses the M1 and M2 rails, a grid on M5, M6 and M7, M8 straps of
+1.6 um every 6 um per rail, and M9 straps of 1.6 um every 10.8 um per rail, VDD and VSS 5.4 um apart. The M9 straps
+are the block's VDD and VSS pins. No power via stack lands on a reserved M7 track.
+
+The PHY's analog supply VDDA has its own M9 straps above the PHY, down to the PHY's M8 bar, and the digital M9 stays
+off the PHY. The PHY's digital 12 mA leaves its M6 bars through an M7 strap in every free gap above it, onto the M8
+straps that cross the PHY on both sides of the analog bar, at least 1 um clear of it. Those carry it out to the
+full-height M9 straps beside the PHY. The 2.5% per rail is shared between the levels, since their drops add, so the
+chip's grid gets what the block leaves of it (*Anchovy-ARC chip integration*, section *Power*).
 
 Flops are RVT. Repair may use LVT and SLVT, with SLVT held to at most 28% of cells.

@@ -23,7 +23,7 @@ foreach pin [get_pins {u_phy/cmd_valid u_phy/cmd_data[*]}] {
   set count 0
   while {$count < 8 && [pin_slack $pin min fast] < $phy_hold_target && [pin_slack $pin max slow] > $phy_setup_floor} {
     incr count
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location -buffer_name phy_delay -net_name phy_delay
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location -buffer_name phy_delay -net_name phy_delay_net
     # supplies first, since a dont_touch cell takes no new connection
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
     [$buffer findITerm VDD] connect [$block findNet VDD]
@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
   set count 0
   while {$count < 4 && ([pin_slack $pin min fast] < $branch_hold_target || [pin_slack $pin min slow] < $branch_hold_target)} {
     incr count
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location -buffer_name scan_delay -net_name scan_delay
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location -buffer_name scan_delay -net_name scan_delay_net
   }
   incr scan_buffers $count
 }

@@ -181,14 +181,34 @@ foreach inst [$block getInsts] {
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   set name [string map {. _ \\ "" [ "" ] ""} [$inst getName]]
   set lag [expr {$free_mean - $trunk_gap - [mean_late_arrival $gated]}]
+
+  # A branch that arrives late takes its clock from one level higher up the tree. The message port's
+  # skid buffers sat 55 ps late here, which put their port registers 69 ps from the mean at sign-off.
+  set raised 0
+  while {$lag < -20.0 && $raised < 2} {
+    set clock_pin [$inst findITerm CLK]
+    set above [net_above [$clock_pin getNet]]
+    if {$above eq [$clock_pin getNet]} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $above
+    if {[$clock_pin getNet] ne $above} {
+      utl::error FLW 753 "[$inst getName] could not take its clock from [$above getName]"
+    }
+    estimate_parasitics -placement
+    incr raised
+    set lag [expr {$free_mean - $trunk_gap - [mean_late_arrival $gated]}]
+  }
+
   set count 0
   while {$lag > 10.0 && $count < 8} {
     incr count
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$inst getName]/CLK] -location $location \
-      -buffer_name clkdelay_${name}_$count -net_name clkdelay_${name}_$count
+      -buffer_name clkdelay_${name}_$count -net_name clkdelay_net_${name}_$count
     set lag [expr {$free_mean - $trunk_gap - [mean_late_arrival $gated]}]
   }
-  utl::info FLW 749 "[$inst getName]: $count buffers ahead of its clock pin, branch [format %.1f $lag] ps ahead"
+  utl::info FLW 749 "[$inst getName]: clock taken $raised levels higher, $count buffers ahead of its clock pin, branch [format %.1f $lag] ps ahead"
 }
 
 source flow/cts_delays.tcl
