@@ -279,13 +279,9 @@ dict for {name net} $touched {
 utl::info FLW 765 "[dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# guides of the changed nets only
-# Nets that keep their wires lose their guides, so that the router works on the changed nets alone.
-foreach net [signal_nets] {
-  if {![dict exists $touched [$net getName]]} {
-    $net clearGuides
-  }
-}
+# Every net keeps its guides. With the guides of unchanged nets cleared (eco-5a), the router could
+# not move their wires off the new and resized cells, and 19 markers on M1 and M2 stayed from the
+# fourth pass on. Kept guides routed as cleanly in the probes.
 
 # detailed routing
 # A pin beside the patch can lose its access and stop the router with DRT-1231, although its
@@ -300,7 +296,7 @@ set attempt 0
 while {1} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
     break
