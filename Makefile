@@ -141,9 +141,9 @@ test:
 include signoff/checks.mk
 
 # the whole flow to GDS and the timing ECO on it, then the sign-off command and the project's own checks
-signoff: eco views
+signoff: eco view-files
 	signoff run signoff/anchovy_arc.toml -j $(NUM_CORES); verdict=$$?; \
-	$(MAKE) -k --no-print-directory own-checks own-checks-faults; own=$$?; \
+	$(MAKE) -k --no-print-directory own-checks own-checks-faults check-abstract check-model-arcs; own=$$?; \
 	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]
 include flow/eco.mk
 include flow/views.mk

@@ -92,10 +92,11 @@ Each model session reads the corner's cell libraries (RVT, LVT and SLVT), the th
 that corner, then the parasitics and ``constraints/func.sdc`` with the clock tree taken as built. The SRAM libraries
 are typical only, so the SS and FF models rest on typical SRAM figures and are estimates there.
 
-``write_timing_model`` counts an input's driving cell into every arc of the model, so the constraints are read without
-their ``set_driving_cell`` and every input is an ideal driver. A top level that applies its own driver therefore
-counts it once. The model sets the port delays, the loads and the OCV derates aside by itself, so the top level
-applies its own derates to the model's arcs. ``build/views/anchovy_arc_<corner>.rpt`` gives the clock insertion and
+``write_timing_model`` counts an input's driving cell into every arc of the model, and an output's SDC load into the
+clock-to-output arrival on top of the load table, so the constraints are read without their ``set_driving_cell`` and
+``set_load``. Every input is an ideal driver and every output unloaded, and a top level that applies its own driver and
+load counts each once. The model sets the port delays and the OCV derates aside by itself, so the top level applies
+its own derates to the model's arcs. ``build/views/anchovy_arc_<corner>.rpt`` gives the clock insertion and
 the transition at ``clk``, ``smp_data[0]`` and ``msg_in_valid`` for each session. The transitions read 0.
 
 The models carry no date and the same database gives the same files, so the committed copies can be compared with the
@@ -104,44 +105,49 @@ ones just built.
 Runs
 ----
 
-The views were built once from the routed database of the finish stage, and ``views/`` holds that abstract and those
-three models. ``make test-check-abstract`` passed the abstract and rejected both faults, and a second build of the SS
-model gave an identical file. The abstract reads back in OpenROAD with the technology LEF, and the models read back in
-OpenROAD. Both flat constraint files were read in OpenSTA on ``anchovy_arc.v`` with the SS libraries without a warning.
-Sign-off has not yet been run on these views.
+The views in ``views/`` were built from the ECO's database of run close-3 with eco-5 (flow at commit da22acb, ECO at
+7338f26). ``make check-abstract`` passed the abstract, and sign-off's comparison of the committed copies with the built
+ones ran in the release run (README, *Release 1.0*).
 
-The script and the make rules were first tried on copies of the placed database and of the database after the clock
-tree. For such a trial the variables ``VIEWS_DIR``, ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_DONE`` are set on the make
-command line, and the parasitics come from ``estimate_parasitics -placement -spef_file``.
-
-The figures below come from the models of the routed database. They rest on typical SRAM figures, so they are
-estimates. Setup figures are negative because the clock tree's insertion lies inside the model.
+``make check-model-arcs`` times one arc of each kind in the flat layout (the ECO's database with its extracted
+parasitics, the corner's libraries) and in the model, with the same constraints: ``clk`` at 889 ps, 100 ps of input
+and output delay on ``smp_data[0]`` and ``out_data[0]``, 11.52 fF on the output, ``scan_en`` at 0. It fails where the
+two differ by more than 10 ps. ``make test-check-model-arcs`` shows that it rejects a model whose setup tables for
+``smp_data[0]`` are doubled. On close-3 with eco-5:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Arc of the model (ps)
+   * - Figure (ps), flat and model
      - SS
      - TT
      - FF
-   * - ``clk`` insertion, min to max (rise)
-     - 376 to 523
-     - 268 to 381
-     - 206 to 298
-   * - ``clk`` to ``out_valid`` (rise, smallest load)
-     - 898
-     - 619
-     - 461
-   * - ``clk`` to ``out_data[0]`` (rise, smallest load)
-     - 677
-     - 473
-     - 355
-   * - ``smp_data[0]`` setup and hold (rise)
-     - -280, 319
-     - -207, 231
-     - -162, 182
-   * - ``msg_in_valid`` setup and hold (rise)
-     - -119, 329
-     - -99, 240
-     - -86, 186
+   * - ``smp_data[0]`` setup slack
+     - 1014.10, 1014.10
+     - 951.28, 951.28
+     - 911.28, 911.28
+   * - ``smp_data[0]`` hold slack
+     -
+     -
+     - -82.28, -82.28
+   * - ``out_data[0]`` setup slack
+     - 129.46, 130.02
+     - 319.72, 320.25
+     - 429.76, 430.29
+   * - ``out_data[0]`` hold slack
+     -
+     -
+     - 412.89, 422.10
+   * - ``clk`` insertion, least
+     - 334.87, 334.87
+     - 240.02, 240.02
+     - 184.90, 184.90
+   * - ``clk`` insertion, greatest
+     - 467.54, 467.54
+     - 344.82, 344.82
+     - 260.59, 170.29
+
+The FF model's greatest insertion lies below its least, and the check fails on it. Its cause was not found. The output
+hold arc at FF is 9.2 ps optimistic, because the model keeps one clock-to-output arc, the latest. The models rest on
+typical SRAM figures, so their SS and FF figures are estimates.

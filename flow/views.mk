@@ -16,8 +16,11 @@ views_libs_tt = $(call flow_setting,TC_NLDM_LIB_FILES) $(call flow_setting,MACRO
 views_libs_ff = $(call flow_setting,FAST_LIB_FILES)
 WRITE_VIEW = ODB=$(VIEWS_ODB) $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/write_views.tcl
 
-.PHONY: views check-abstract test-check-abstract check-model-arcs test-check-model-arcs views-commit
+.PHONY: views view-files check-abstract test-check-abstract check-model-arcs test-check-model-arcs views-commit
 views: $(VIEW_FILES) check-abstract check-model-arcs
+
+# the files alone, for sign-off's comparison of the committed copies
+view-files: $(VIEW_FILES)
 
 # Only one OpenROAD session runs at a time.
 .NOTPARALLEL: views
@@ -101,7 +104,7 @@ test-check-model-arcs: $(VIEWS_DIR)/anchovy_arc_ss.lib scripts/check_model_arcs.
 	fi
 
 # committed copies, from the routed database only
-views-commit: views
+views-commit: view-files check-abstract
 	@test "$(VIEWS_ODB)" = "$(ECO_RESULTS)/6_final.odb" || { echo "views-commit takes views of $(ECO_RESULTS)/6_final.odb only"; exit 1; }
 	cp $(VIEWS_DIR)/anchovy_arc.lef views/anchovy_arc.lef
 	for corner in ss tt ff; do cp $(VIEWS_DIR)/anchovy_arc_$$corner.lib views/anchovy_arc_$$corner.lib; done

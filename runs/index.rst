@@ -163,5 +163,59 @@ until global routing has run. Area is the standard-cell area without taps and ma
      - n/a
      - 669,657 at 30% of the pass
      - +497 cells
+   * - close-1
+     - aa645e4
+     - clock tree, stopped by the supply check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - close-2
+     - 2d3c422
+     - GDS; sign-off's grid, drop, slack and clocks
+     - +5.8 (sign-off)
+     - 0
+     - -0.04 (sign-off, FF)
+     - 0
+     - 0 router
+     - 55,349 logic cells
+   * - eco-4
+     - d4ab3e2, on close-2
+     - ECO detailed route, pass 1, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 334
+     - +79 cells
+   * - close-3
+     - da22acb
+     - GDS
+     - -4.4 (flow)
+     - -0.004 (flow)
+     - +2.4 (flow)
+     - 0
+     - 0 router
+     - 55,220 logic cells, 7,577 um2
+   * - eco-5a
+     - d4ab3e2, on close-3
+     - ECO detailed route, pass 9, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19
+     - +71 cells
+   * - eco-5
+     - 7338f26, on close-3
+     - GDS, whole sign-off
+     - +24.1
+     - 0
+     - +7.5
+     - 0
+     - 0 router, 0 DRC
+     - 55,843 cells, 7,607 um2
 
-The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr) and *First routed layout and sign-off* (drt-2 onwards).
+The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3) and *Closing the sign-off misses* (close-1 onwards).

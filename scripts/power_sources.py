@@ -1,7 +1,7 @@
 """Writes signoff/power_sources.toml, the feed points of the static drop analysis.
 
 The block's M9 stripes are its VDD and VSS pins, which the chip's grid joins along their length,
-so each stripe gets a feed point every 21.6 um, two M8 pitches. VDDA is fed at the middle of each
+so each stripe gets a feed point every 21.6 um. VDDA is fed at the middle of each
 of its M9 stripes above the PHY.
 
     openroad -python -exit -no_init -no_splash scripts/power_sources.py DB OUT

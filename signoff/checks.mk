@@ -19,8 +19,8 @@ OWN_TIMING = CORNER=SS LIBS='$(call own_flow_setting,SLOW_LIB_FILES)' $(OWN_TIMI
 	CORNER=FF LIBS='$(call own_flow_setting,FAST_LIB_FILES)' $(OWN_TIMING_CORNER); fast=$$?; \
 	[ $$slow -eq 0 ] && [ $$fast -eq 0 ]
 
-.PHONY: own-checks own-scan-shift own-four-state own-layout own-shift-timing own-checks-faults
-own-checks: own-scan-shift own-four-state own-layout own-shift-timing
+.PHONY: own-checks own-scan-shift own-four-state own-layout own-shift-timing own-drop own-checks-faults
+own-checks: own-scan-shift own-four-state own-layout own-shift-timing own-drop
 
 own-scan-shift:
 	$(OWN_PYTHON) scripts/scan_shift.py $(OWN_ODB) --work $(OWN_WORK)/scan_shift
@@ -28,6 +28,13 @@ own-scan-shift:
 own-four-state:
 	$(OWN_PYTHON) scripts/four_state.py --rtl --work $(OWN_WORK)/four_state_rtl
 	$(OWN_PYTHON) scripts/four_state.py --odb $(OWN_ODB) --work $(OWN_WORK)/four_state
+
+# static drop at TT with the feed points of signoff/power_sources.toml, standing in for sign-off's drop analysis
+own-drop:
+	@mkdir -p $(OWN_WORK)/drop
+	LIBS='$(call own_flow_setting,TC_NLDM_LIB_FILES) $(call own_flow_setting,MACRO_LIBS) views/fe_phy_tt.lib' \
+		ODB=$(OWN_ODB) SPEF=$(OWN_SPEF_DIR)/TT.spef REPORTS=$(OWN_WORK)/drop PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(OWN_THREADS) scripts/drop_check.tcl
 
 own-layout:
 	$(OWN_PYTHON) scripts/check_layout.py $(OWN_ODB) --synth $(OWN_SYNTH_ODB)

@@ -1,0 +1,482 @@
+Anchovy-ARC chip integration
+============================
+
+Anchovy-ARC is handed to the IF ASIC as a hard macro, cell ``anchovy_arc`` of class BLOCK, 253.152 x 131.760 um in
+ASAP7, with one clock at 889 ps. The ASIC carries two instances, one per receive channel. Each instance holds its own
+front-end control PHY (``u_phy``) and drives its own front end. The views are described in *Anchovy-ARC hand-off
+views*, and the behaviour at the ports in *Anchovy-ARC interface*. This document gives what the chip must provide
+around each instance.
+
+Figures that come from a layout are those of run close-3 with eco-5 at commit 7338f26, and of the views that
+``make views`` builds from its routed database. Figures fixed by the specification are marked as such (*Anchovy-ARC
+plan*, section *Targets*). Paths through the SRAMs and the PHY rest on typical-only or hand-written views, so every
+timing and power figure below is an estimate.
+
+Placement
+---------
+
+Both instances are placed in R0, with the block's north edge toward the die's north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Item
+     - Value
+     - Source
+   * - Size
+     - 253.152 x 131.760 um, 33,355.3 um\ :sup:`2`
+     - RTL freeze (commit 9ebab7f), floorplan of run close-3 with eco-5
+   * - Orientation
+     - R0 only
+     - Track grid and the PHY's views, see `Orientation`_
+   * - Origin
+     - x a multiple of 0.192 um, y a multiple of 0.048 um
+     - ASAP7 track grid
+   * - Signal pins
+     - 0.024 um wide, M4 on the west and east edges, M5 on the south and north edges
+     - Abstract of run close-3 with eco-5
+   * - Supply pins
+     - M9 straps, see `Power`_
+     - Abstract of run close-3 with eco-5
+
+The block's tracks start at the platform's offsets from its own origin. With the origin above, its M4 and M5 pins lie
+on the chip's M4 and M5 tracks and its reserved M7 tracks on the chip's M7 tracks.
+
+Orientation
+~~~~~~~~~~~
+
+The PHY must face the die's north edge, with its serial pins leaving north. Of the eight orientations, only R0 and MY
+keep the block's north edge to the north. MX and R180 put the PHY on the south side, and R90 and R270 turn every pin
+and track across its layer's direction. MY mirrors the block east-west and would swap the sample and output edges. It
+is not allowed, for two reasons.
+
+* The block's width is an exact multiple of the M5 pitch (0.048 um), so a mirror moves every M5 pin on the north and
+  south edges half a pitch off the M5 tracks. An x origin that brings them back is an odd multiple of 0.024 um, and no
+  such value is a multiple of the M7 pitch (0.064 um). Under MY the M5 pins and the reserved M7 tracks can therefore
+  never both lie on the chip's tracks.
+* The PHY would be mirrored with the block, and its views assume R0 (*Anchovy-ARC PHY views*, section
+  *Assumptions*).
+
+Each instance therefore takes its samples from the west and delivers its output to the east. Where the two instances
+stand side by side along the north edge, the space between them carries the output of the western channel and the
+samples of the eastern one.
+
+Edges
+~~~~~
+
+Pins lie in the regions below, in block coordinates. Their exact positions are in the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 36 20 18
+
+   * - Edge
+     - Faces
+     - Ports
+     - Region (um)
+     - Source
+   * - West
+     - Sample transport
+     - ``smp_valid``, ``smp_data[51:0]``
+     - y 2.160 to 69.120, M4
+     - Floorplan of run close-3 with eco-5
+   * - East
+     - Downconverter
+     - ``out_valid``, ``out_data[63:0]``, ``out_range[5:0]``
+     - y 2.160 to 82.080, M4
+     - Floorplan of run close-3 with eco-5
+   * - South
+     - Message fabric
+     - ``msg_in_valid``, ``msg_in_data[63:0]``, ``msg_in_ready``
+     - x 2.160 to 54.000, M5
+     - Floorplan of run close-3 with eco-5
+   * - South
+     - Message fabric
+     - ``msg_out_valid``, ``msg_out_data[63:0]``, ``msg_out_ready``
+     - x 75.040 to 122.576, M5
+     - Floorplan of run close-3 with eco-5
+   * - South
+     - Clock and reset
+     - ``clk``, ``rst_n``
+     - x 124.576 to 128.576, M5
+     - Floorplan of run close-3 with eco-5
+   * - South
+     - Test
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 130.576 to 166.576, M5
+     - Floorplan of run close-3 with eco-5
+   * - North
+     - Front end
+     - ``fe_ser_clk``, ``fe_ser_data``, ``fe_ser_frame``, ``fe_ser_settled``
+     - x 140.736 to 143.064, M5
+     - Floorplan of run close-3 with eco-5
+
+The PHY lies flush with the block's north edge, and each ``fe_ser_*`` port sits directly on the PHY's serial pin of the
+same name. The block adds no wire to these four lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 22 22 20
+
+   * - Port
+     - Direction
+     - x (um)
+     - y (um)
+     - Source
+   * - ``fe_ser_clk``
+     - out
+     - 140.736 to 140.760
+     - 131.280 to 131.760
+     - Floorplan of run close-3 with eco-5
+   * - ``fe_ser_data``
+     - out
+     - 141.504 to 141.528
+     - 131.280 to 131.760
+     - Floorplan of run close-3 with eco-5
+   * - ``fe_ser_frame``
+     - out
+     - 142.272 to 142.296
+     - 131.280 to 131.760
+     - Floorplan of run close-3 with eco-5
+   * - ``fe_ser_settled``
+     - in
+     - 143.040 to 143.064
+     - 131.280 to 131.760
+     - Floorplan of run close-3 with eco-5
+
+Clock
+-----
+
+``clk`` enters on the south edge. The period is 889 ps in operation and 10 ns in scan shift, with 27 ps of setup and
+8 ps of hold uncertainty (specification). The block has no other clock and no asynchronous input, since the PHY
+synchronizes the front end's settled line itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+     - Source
+   * - Insertion at ``clk``, least to greatest (rise)
+     - 334.9 to 467.5
+     - 240.0 to 344.8
+     - 184.9 to 170.3
+     - Timing models of run close-3 with eco-5
+   * - Mean arrival at the registers
+     - 452.1
+     - 317.0
+     - 240.4
+     - Sign-off of run close-3 with eco-5
+   * - Registers on port paths, farthest from the mean
+     - 53.9
+     - 48.7
+     - 44.4
+     - Sign-off of run close-3 with eco-5, limit 44 ps
+
+The FF model's greatest insertion (170.3 ps) lies below its least (184.9 ps). The flat layout gives 184.9 to 260.6 ps
+at FF, the greatest being the PHY's clock pin with the 120 ps inside the PHY. That model figure is an open miss, and the
+top should take the flat figures at FF. The port registers miss their 44 ps bar at SS and TT, since the message port's
+skid registers arrive late. Both stand in the block's list of open items.
+
+The port budgets count from the mean clock arrival at the block's registers. The top therefore balances the block's
+``clk`` pin as a sink whose own insertion is that mean arrival, so that an edge reaches the block's registers when it
+reaches the chip's registers on the sample transport, the downconverter and the message fabric. Any difference between
+the two comes out of the port budgets below. The insertion scales with the corner, and the chip's tree need not scale
+in the same proportion, so a tree balanced at SS must be checked again at FF with the FF model. The two instances
+exchange no data, so each is balanced against the chip logic that it talks to and not against the other.
+
+Scan
+~~~~
+
+Scan shift runs at 100 MHz (10 ns) over eight chains in each instance, with ``scan_en`` held at 1. Each chain holds
+818 to 819 flops (run close-3 with eco-5). In shift, every port has half the period (5 ns) on either side
+(specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Port
+     - Direction
+     - Function
+   * - ``scan_en``
+     - in
+     - 1 in shift, 0 in operation and capture.
+   * - ``scan_in[7:0]``
+     - in
+     - Chain inputs, one per chain.
+   * - ``scan_out[7:0]``
+     - out
+     - Chain outputs, one per chain.
+
+The timing models are of the functional mode with ``scan_en`` held at 0, so they carry no arc from ``scan_en`` and do
+not describe shift. The top times shift on the block's netlist and parasitics with the block's shift constraints
+(*Anchovy-ARC hand-off views*, section *Views*). Neither mode times a change of ``scan_en``, because each holds it
+constant. The top must therefore switch it only while ``clk`` runs at the shift period or is stopped. While ``scan_en``
+is 1 the PHY is held in reset, and after a shift every SRAM's contents are undefined (*Anchovy-ARC interface*, section
+*Reset*).
+
+Port timing
+-----------
+
+The specification gives each interface a budget outside the block, counted from the mean clock arrival at the block's
+registers. Sign-off drives every input from a ``BUFx4_ASAP7_75t_R`` and loads every output with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - Interface
+     - Ports
+     - Outside, max
+     - Outside, min
+   * - Samples in
+     - ``smp_valid``, ``smp_data``
+     - 360 ps
+     - 0 ps
+   * - Corrected data out
+     - ``out_valid``, ``out_data``, ``out_range``
+     - 400 ps
+     - 0 ps
+   * - Message port in
+     - ``msg_in_valid``, ``msg_in_data``, ``msg_out_ready``
+     - 440 ps
+     - 0 ps
+   * - Message port out
+     - ``msg_in_ready``, ``msg_out_valid``, ``msg_out_data``
+     - 440 ps
+     - 0 ps
+   * - Reset and scan, in operation
+     - ``rst_n``, ``scan_in``, ``scan_out``
+     - 444.5 ps
+     - 0 ps
+   * - PHY serial pins
+     - ``fe_ser_*``
+     - none
+     - none
+
+The timing models state the same interfaces against the edge at the block's ``clk`` pin, with the clock tree's
+insertion inside every arc (*Anchovy-ARC hand-off views*, section *Timing models*). The tables give the worst pin of
+each interface. Setup and the longest clock-to-output are taken at SS, and hold and the shortest clock-to-output at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Inputs (ps, against ``clk``)
+     - Setup at SS
+     - Hold at FF
+     - Source
+   * - ``smp_valid``, ``smp_data``
+     - -246.4
+     - 177.3
+     - Timing models of run close-3 with eco-5
+   * - ``msg_in_valid``, ``msg_in_data``, ``msg_out_ready``
+     - -115.4
+     - 174.2
+     - Timing models of run close-3 with eco-5
+   * - ``rst_n``
+     - -168.9
+     - 166.7
+     - Timing models of run close-3 with eco-5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Outputs (ps, from ``clk``)
+     - Longest at SS, 11.52 fF
+     - Shortest at FF, 1.44 fF
+     - Source
+   * - ``out_valid``, ``out_data``, ``out_range``
+     - 721.1
+     - 293.4
+     - Timing models of run close-3 with eco-5
+   * - ``msg_in_ready``, ``msg_out_valid``, ``msg_out_data``
+     - 773.0
+     - 294.8
+     - Timing models of run close-3 with eco-5
+
+At FF every input must stay stable for its hold figure after the edge reaches the block's ``clk`` pin, and every
+output may change as early as its shortest clock-to-output. Inside the block, sign-off of run close-3 with eco-5 read
+24.1 ps of setup slack at SS and 7.5 ps of hold slack at FF in the functional mode.
+
+The four ``fe_ser_*`` lines have no arc in the timing models and no constraint in the block, since they run straight
+from the PHY's serial pins, which have no timing relation to ``clk``. The chip times the serial link from the PHY's own
+figures. The models give each line only its pin's capacitance.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is sampled at ``clk`` like any input, with the budget and figures above,
+and must be held low for at least 16 cycles with ``clk`` running, since every register and the PHY's reset are
+synchronous. The two instances may be reset together or apart.
+
+While ``rst_n`` is low, and until the internal reset ends at most 4 cycles after it is first sampled high, the block
+accepts no word on either port, and ``out_valid`` and ``msg_out_valid`` are 0. ``msg_in_ready`` then stays low for the
+64 cycles of the histogram clear. The PHY is held in reset, and the block commands range 0 to the front end as soon as
+its internal reset ends. Words that the sample transport sends in this time are dropped, since ``smp_*`` has no ready.
+These rules, the first request after reset and the coefficient SRAM, which reset does not clear, are specified in
+*Anchovy-ARC interface*, sections *Reset* and *Where requests meet*.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Net
+     - Use
+     - Voltage at SS, TT, FF
+     - Pins
+   * - ``VDD``
+     - Digital supply
+     - 0.63, 0.70, 0.77 V
+     - 23 M9 straps, 16 M5 pins on the south edge
+   * - ``VSS``
+     - Ground
+     - 0 V
+     - 23 M9 straps, 16 M5 pins on the south edge
+   * - ``VDDA``
+     - The PHY's analog supply
+     - As ``VDD`` in the PHY's views, to be confirmed
+     - 4 M9 straps above the PHY
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 16 10 26 20
+
+   * - Net
+     - Straps
+     - Width
+     - First centre, x
+     - Pitch
+     - Extent, y
+     - Source
+   * - ``VDD``
+     - 23
+     - 1.6 um
+     - 5.080 um
+     - 10.8 um
+     - 1.071 to 130.689 um, the three centred over the PHY (x 134.68, 145.48, 156.28) to 114.560 um
+     - Floorplan of run close-3 with eco-5
+   * - ``VSS``
+     - 23
+     - 1.6 um
+     - 10.480 um
+     - 10.8 um
+     - 1.071 to 130.689 um, the three centred over the PHY (x 129.28, 140.08, 150.88) to 114.560 um
+     - Floorplan of run close-3 with eco-5
+   * - ``VDDA``
+     - 4
+     - 1.6 um
+     - 128.112 um
+     - 8.0 um
+     - 122.876 to 131.760 um
+     - Floorplan of run close-3 with eco-5
+
+A ``VDD`` strap and the ``VSS`` strap east of it are 5.4 um apart, centre to centre. The chip's grid joins every ``VDD``
+and ``VSS`` strap along its length. The block's drop figures assume a feed at least every 21.6 um along each strap
+(135 points per net) and ``VDDA`` fed at the middle of each of its straps. A sparser join raises the drop inside the
+block above the figures below. The 16 M5 pins of each net at the south edge (x 56.400 to 72.912 um) are the ends of the
+block's own M5 straps. The chip need not join them, and its routes to the south-edge pins keep clear of them.
+
+The specification limits the static drop to 2.5% per rail, from the chip's supply to each cell. The drops of the two
+levels add, so the chip's grid up to the block's pins may take only what the block leaves. At 0.70 V the limit is
+17.5 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - Rail
+     - Drop in the block
+     - Left for the chip
+     - Source
+   * - ``VDD``
+     - 1.73% (12.1 mV), estimate
+     - 0.77% (5.4 mV)
+     - Sign-off's drop script of run drt-3 on drt-3's layout re-drawn with this grid
+   * - ``VSS``
+     - 1.89% (13.3 mV), estimate
+     - 0.61% (4.2 mV)
+     - As for ``VDD``
+   * - ``VDDA``
+     - 2.11% (14.8 mV)
+     - 0.39% (2.7 mV)
+     - Sign-off of run drt-3; the analog grid has not changed since
+
+Sign-off could not count the drop on close-3 with eco-5: the limits set the SRAMs' power adder to zero, since their
+Liberty power covers the specification's 4 mA per SRAM, and sign-off refuses a zero adder. The figures above are
+therefore estimates from drt-3's layout, at TT (0.70 V) with the power of the testbench's sustained workload (171 mW on
+drt-4), with the PHY's 8.4 mW added (12 mA at 0.70 V), since its views carry no power. Sign-off applies that figure to
+``VDDA`` as well, so the ``VDDA`` row assumes 12 mA on the analog supply too. The project's own drop check on close-3,
+with the tool's default activity (358 mW), reads 5.57% on ``VDD`` and 10.16% on ``VSS`` at the block's east edge, and
+is listed as open with the sign-off row. The weakest place in both analyses is the east edge (x 240 to 251 um), where
+the last M9 straps end about 3 um inside the core. The chip should join the block's M9 pins nearest that edge first.
+
+Analog supply
+~~~~~~~~~~~~~
+
+``VDDA`` reaches the PHY alone. Its four M9 straps stand above the PHY, run to the block's north edge and drop through
+vias onto the PHY's M8 bar. The chip feeds ``VDDA`` onto them from the north. Inside the block the digital M9 stays
+off the PHY, and the digital M8 that crosses the PHY keeps at least 1 um from the analog bar (*Anchovy-ARC PHY views*,
+section *Power around the PHY*). The chip must keep its own supplies off ``VDDA`` in the same way. No chip wire other
+than the ``VDDA`` feed lies on M8 or M9 over the PHY (x 125.712 to 158.112 um, y 115.560 to 131.760 um), and the chip's
+joins to the three ``VDD`` and three ``VSS`` straps over the PHY's column end where those straps end, at y 114.560 um.
+
+Routing over the block
+----------------------
+
+The block routes its signals on M1 to M7 and keeps M8 and M9 for power. The abstract obstructs M1 to M6 over the whole
+block, M7 everywhere except the reserved tracks, and M8 and M9 where the block's straps lie (*Anchovy-ARC hand-off
+views*, section *Abstract*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Chip's use over the block
+   * - M1 to M6
+     - None.
+   * - M7
+     - Buses on the reserved tracks only, north to south, at the minimum width of 0.032 um. Every third M7 track is
+       reserved, 1,319 tracks in all, from x = 0.016 um at a pitch of 0.192 um. They cross the whole height of the
+       block, the PHY and its keep-out included.
+   * - M8
+     - None.
+   * - M9 and above
+     - The chip's joins to the block's supply straps, and the ``VDDA`` feed above the PHY. No signal.
+
+The block's own M7 wires and power straps leave every reserved track clear by a wire and its spacing, and the
+project's layout check fails on any shape that does not. The chip's buses cannot drop to a lower layer over the block,
+since M6 is obstructed there.
+
+PHY keep-out
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Extent (um, block coordinates)
+     - Source
+   * - PHY, ``fe_phy``, R0
+     - x 125.712 to 158.112, y 115.560 to 131.760
+     - Floorplan of run close-3 with eco-5
+   * - Keep-out
+     - x 117.712 to 166.112, y 107.560 to 131.760
+     - Floorplan of run close-3 with eco-5
+
+The keep-out extends 8 um from the PHY's west, east and south sides. Its north side is the block's edge, where the PHY
+faces the die edge and has none. It holds no cells and no M1 to M3 routing. It lies wholly inside the block, so the
+chip places nothing there in normal use. Chip steps that work on the flat layout, such as filler and decap insertion,
+metal fill on M1 to M3 and a flat ECO, must also keep out of it. M4 to M7 may cross it, and the chip's M7 buses do so on
+the reserved tracks.

@@ -7,37 +7,40 @@ six-tap, range-dependent FIR equalizer, so that sweeps and FFT captures stay con
 is flat in ASAP7 at 1.125 GHz (889 ps), about 48,000 cells with 18 SRAMs, and holds the PHY as a black box whose views
 are the project's own.
 
-![Routed layout, run drt-4](runs/pictures/drt-4.png)
+![Routed layout, run close-3 with eco-5](runs/pictures/close-3.png)
 
-Routed layout of run drt-4: SRAMs in orange with their pin edge dark, the PHY in green with its keep-out hatched,
-signal wiring by layer and the clock tree on top, ports in blue.
+Routed layout of run close-3 after its timing ECO (eco-5): SRAMs in orange with their pin edge dark, the PHY in green
+with its keep-out hatched, signal wiring by layer and the clock tree on top, ports in blue.
 
-**The design is not signed off.** A `make signoff` from a clean clone (run drt-4, commit 267c9ac) reached GDS, and
-the whole sign-off run on it left hold misses of up to 14.4 ps, two port buffers without supply connections and,
-with them, no drop figure. Everything else passed. Each miss stands in `signoff/pending` with its figure. The RTL is
-frozen at commit 9ebab7f, with the outline below (`doc/plan.rst`, RTL freeze).
+**The design is not signed off.** The whole sign-off on run close-3 with eco-5 (flow at commit da22acb, ECO at
+7338f26) met setup and hold in both modes at SS, TT and FF, and passed the grid, routing, DRC, LVS, gate-level
+simulation, equivalence, coverage and mutants. Three items stay open in `signoff/pending`: the port registers sit up
+to 53.9 ps from the mean clock arrival (limit 44.45 ps), sign-off's power and drop analysis stop on the limits' zero
+SRAM power adder, so the drop is counted only by the project's own stand-in, which fails with the tool's default
+activity, and the FF timing model's largest clock insertion reads below its smallest. The RTL is frozen at commit
+9ebab7f, with the outline below (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
-Figures are sign-off's, from the whole run on drt-4 at commit 267c9ac, unless the row says otherwise. Paths through
-the SRAMs and the PHY rest on typical-only or hand-written views and are estimates.
+Figures are sign-off's, from the whole run on close-3 with eco-5, unless the row says otherwise. Paths through the
+SRAMs and the PHY rest on typical-only or hand-written views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 889 ps at SS 0.63 V 100 C, 5% OCV | setup +4.9 ps (func), +4,560 ps (shift) | drt-4, 267c9ac |
-| Hold | at SS, TT and FF | -13.8 ps at SS, -6.9 ps at TT, -14.4 ps at FF: missed | drt-4, 267c9ac |
-| Port registers | within 44 ps of the mean clock arrival | 32.4 ps | drt-4, 267c9ac |
-| Throughput | 4 samples per cycle | 4.0 | drt-4, 267c9ac |
-| Ranging latency | at most 6 cycles | 6 | drt-4, 267c9ac |
-| Size | about 48,000 cells | 47,849 logic cells synthesized, 56,976 placed | drt-4, 267c9ac |
-| Outline | about 2:1 from 52% | 253.152 x 131.760 um (1.92:1), 52.0% at the floorplan, 55.7% routed | drt-4, 267c9ac |
-| SLVT share | at most 28% of cells | 8.0% | drt-4, 267c9ac |
-| Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | drt-4, 267c9ac |
-| Static IR drop | 2.5% per rail | not counted on drt-4 (two cells without supply); on drt-3, VDD 4.3% and VSS 5.3% at the PHY: missed | drt-3, e1f1363 |
-| Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7 (608 um on M7), no wire on a reserved track | drt-4, 267c9ac |
-| Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | drt-4, 267c9ac |
-| Power | reported | 171 mW on the workload at TT, 140 mW of it in the SRAMs and the PHY (estimate) | drt-4, 267c9ac |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches; mutants 100% caught, control 95% | drt-4, 267c9ac |
+| Clock | 889 ps at SS 0.63 V 100 C, 5% OCV | setup +24.1 ps (func and shift at 889 ps) | close-3 with eco-5, 7338f26 |
+| Hold | at SS, TT and FF | met in both modes, +7.5 ps at FF; the PHY's command pins +17.7 ps at FF | close-3 with eco-5, 7338f26 |
+| Port registers | within 44.45 ps of the mean clock arrival | 53.9 ps at SS, 48.7 ps at TT, 44.4 ps at FF: missed | close-3 with eco-5, 7338f26 |
+| Throughput | 4 samples per cycle | 4.0 | close-3 with eco-5, 7338f26 |
+| Ranging latency | at most 6 cycles | 6 | close-3 with eco-5, 7338f26 |
+| Size | about 48,000 cells | 47,849 logic cells synthesized, 55,843 placed (without fill and taps) | close-3 with eco-5, 7338f26 |
+| Outline | about 2:1 from 52%, at most 33,360 um2 | 253.152 x 131.760 um (1.92:1), 33,355.3 um2, 52.0% at the floorplan, 55.5% routed | close-3 with eco-5, 7338f26 |
+| SLVT share | at most 28% of cells | 8.1% | close-3 with eco-5, 7338f26 |
+| Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | close-3 with eco-5, 7338f26 |
+| Static IR drop | 2.5% per rail | not counted by sign-off (zero SRAM adder refused); own stand-in VDD 5.57%, VSS 10.16% with default activity: missed; estimate with sign-off's drop script of drt-3 on drt-3 re-gridded: VDD 1.73%, VSS 1.89% | close-3 with eco-5, 7338f26 |
+| Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7 (693 um on M7), no wire on a reserved track | close-3 with eco-5, 7338f26 |
+| Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | close-3 with eco-5, 7338f26 |
+| Power | reported | not counted on close-3; 171 mW on the workload at TT on drt-4 (estimate) | drt-4, 267c9ac |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches; mutants 100% caught, control 95% | close-3 with eco-5, 7338f26 |
 
 ## Tools
 
@@ -51,11 +54,11 @@ Verilog, KLayout and Python 3 with pytest.
 |---|---|
 | `make test` | the test command: the model's tests, sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan and flow checks with their planted faults, and sign-off's early run on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow by stage, into `build/flow` |
-| `make views` | the hand-off views from the routed database into `build/views` (`doc/handoff.rst`); `make views-commit` copies the abstract and the timing models into `views/` |
-| `make own-checks`, `make own-checks-faults` | the project's own checks of what sign-off does not measure (scan shift, four-state simulation, layout targets, shift timing with `scan_en` free), and each of them failing on planted faults |
-| `make eco` | a timing ECO on the routed database, into the `eco` variant; not yet part of `make signoff` |
+| `make views` | the hand-off views from the ECO's database into `build/views` (`doc/handoff.rst`), with the abstract's check and the timing models' arcs against the flat layout; `make views-commit` copies the abstract and the timing models into `views/` |
+| `make own-checks`, `make own-checks-faults` | the project's own checks of what sign-off does not measure (scan shift, four-state simulation, layout targets, shift timing with `scan_en` free, and the static drop that stands in for sign-off's), and each of them failing on planted faults |
+| `make eco` | the timing ECO on the routed database, into the `eco` variant, which sign-off and the views read |
 | `make power-sources` | the feed points of the drop analysis, from the floorplan's M9 stripes |
-| `make signoff` | the whole flow and the views, then `signoff run signoff/anchovy_arc.toml` and the project's own checks |
+| `make signoff` | the whole flow, the ECO and the views, then `signoff run signoff/anchovy_arc.toml`, the project's own checks and the views' checks |
 
 `.ci/run` installs what the tests use and runs `make test`.
 
@@ -63,21 +66,21 @@ Verilog, KLayout and Python 3 with pytest.
 
 The specification is `doc/plan.rst` (structure, timing, floorplan and clocking) with `doc/interface.rst` (ports,
 registers, packets and behaviour). `doc/design_review.rst` holds the review table, `doc/phy_views.rst` the PHY's views
-and the assumptions for the mixed-signal team to confirm, `doc/handoff.rst` the block's hand-off views, and `doc/verification.rst` the testbench plan. `runs/` keeps
+and the assumptions for the mixed-signal team to confirm, `doc/handoff.rst` the block's hand-off views, `doc/integration.rst` what chip integration must provide around the block, and `doc/verification.rst` the testbench plan. `runs/` keeps
 the run table and the records of the runs.
 
 ## Open items
 
-- Hold misses of up to 14.4 ps at 120 endpoints at FF (the PHY's command pins and scan inputs), 23 at SS and 18 at
-  TT. `make eco` is meant to repair them on the routed database, but no ECO run has finished. Its detailed route
-  jumps to over 600,000 markers at 30% of its first pass, although a probe without the filler removal and the
-  incremental global route stayed clean (run record *First routed layout and sign-off*). `make signoff` does not
-  include it.
-- The static drop misses 2.5% at the PHY, which draws its 12 mA through M7 alone, and comes close at the
-  histogram SRAMs, where sign-off adds the SRAM views' own clock power (3.0 mW per clock pin) to the 4 mA per SRAM of
-  the specification. The PHY needs more M7 and M8 strapping around its keep-out, which reruns the flow from the
-  floorplan.
-- The two buffers in front of `scan_out[1]` and `scan_out[3]` were added after the supplies were connected. The
-  global-route hook now connects them, which the next run takes up.
+- Port registers: the message port's skid registers sit 53.9 ps (SS) and 48.7 ps (TT) from the mean clock arrival,
+  against 44.45 ps. Levelling the gated branches with the routed tree fixed hold but moved the mean away from them,
+  and taking their gates' clock one level higher did not close it (run record *Closing the sign-off misses*).
+- Static drop: sign-off stops on the limits' zero SRAM power adder (`tool:` rows in `signoff/pending`). `make
+  own-drop` stands in and fails with the tool's default activity (358 mW, twice the workload's power). The grid now
+  carries the PHY's current on M8 straps across it, which took drt-3's layout from 4.3% and 5.3% to 1.73% and 1.89%
+  with sign-off's own drop script, but no such figure exists for close-3.
+- The FF timing model's greatest clock insertion (170.3 ps) lies below its least (184.9 ps); the flat layout gives
+  260.6 ps. `make check-model-arcs` fails on it. The SS and TT models agree with the flat layout.
+- The ranging controller is placed beside the detector, not in the slot west of the PHY's keep-out that the plan
+  gives it. Timing holds, and the last stage runs 52 to 106 um.
 - The PHY's views rest on assumptions that the mixed-signal team has to confirm (`doc/phy_views.rst`).
 - One mutant in the message unit's reset survives. It looks equivalent at the ports (`doc/verification.rst`).
