@@ -218,4 +218,4 @@ until global routing has run. Area is the standard-cell area without taps and ma
      - 0 router, 0 DRC
      - 55,843 cells, 7,607 um2
 
-The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3) and *Closing the sign-off misses* (close-1 onwards).
+The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3) *Closing the sign-off misses* (close-1 onwards) and *Release 1.0*.

@@ -69,6 +69,13 @@ registers, packets and behaviour). `doc/design_review.rst` holds the review tabl
 and the assumptions for the mixed-signal team to confirm, `doc/handoff.rst` the block's hand-off views, `doc/integration.rst` what chip integration must provide around the block, and `doc/verification.rst` the testbench plan. `runs/` keeps
 the run table and the records of the runs.
 
+## Release 1.0
+
+Release 1.0 is commit 0b0fe81, with the layout of run close-3 with eco-5. From a clean clone, `make signoff` ran at
+98052fc and `signoff run --release` at 0b0fe81 (which adds only the renewed `runs/signoff.csv`). The release run gave
+SIGNOFF FAIL: 27 checks passed, and the port registers' skew and the power and drop analysis failed, as listed below and
+in `signoff/pending`. The block is not signed off (run record *Release 1.0*).
+
 ## Open items
 
 - Port registers: the message port's skid registers sit 53.9 ps (SS) and 48.7 ps (TT) from the mean clock arrival,
