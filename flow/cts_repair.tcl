@@ -172,6 +172,90 @@ proc mean_late_arrival {pins} {
 }
 
 set free_mean [mean_late_arrival [flop_clocks [[$block findBTerm clk] getNet]]]
+
+# free-running branches level with the mean
+# A branch buffer drives leaf buffers. The tree builder left the branch below clkbuf_5_7_0_clk_regs,
+# which clocks the message port's skid registers, 52 ps behind the free-running mean here at SS in
+# run close-3, and 56 ps behind after routing, while sign-off holds port registers within 44.45 ps of
+# the mean clock arrival. The estimate here ranked the branches as the routed layout did. A branch that
+# arrives more than 30 ps late takes its clock one level higher, and keeps it there only where that
+# brings the branch nearer the mean.
+proc free_branches {net} {
+  set branches {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst getFirstOutput] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend nets $output
+      foreach load [$output getITerms] {
+        set child [$load getInst]
+        if {[$load getIoType] ne "INPUT" || ![string match BUF* [[$child getMaster] getName]]} {
+          continue
+        }
+        set child_output [[$child getFirstOutput] getNet]
+        if {$child_output eq "NULL"} {
+          continue
+        }
+        set leaf 0
+        foreach sink [$child_output getITerms] {
+          if {[string match SDF* [[[$sink getInst] getMaster] getName]]} {
+            set leaf 1
+            break
+          }
+        }
+        if {$leaf} {
+          lappend branches $inst
+          break
+        }
+      }
+    }
+  }
+  return $branches
+}
+
+set branch_limit 30.0
+set raised_branches 0
+foreach inst [free_branches [[$block findBTerm clk] getNet]] {
+  set flops [flop_clocks [[$inst getFirstOutput] getNet]]
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set lag [expr {[mean_late_arrival $flops] - $free_mean}]
+  if {$lag <= $branch_limit} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set below [$input getNet]
+  set above [net_above $below]
+  if {$above eq $below} {
+    continue
+  }
+  $input disconnect
+  $input connect $above
+  estimate_parasitics -placement
+  set raised_lag [expr {[mean_late_arrival $flops] - $free_mean}]
+  if {abs($raised_lag) < abs($lag)} {
+    incr raised_branches
+    utl::info FLW 754 "[$inst getName]: clock taken one level higher, branch [format %.1f $lag] ps late before, [format %.1f $raised_lag] ps after"
+  } else {
+    $input disconnect
+    $input connect $below
+    estimate_parasitics -placement
+    utl::info FLW 755 "[$inst getName]: branch [format %.1f $lag] ps late, kept its clock ([format %.1f $raised_lag] ps one level higher)"
+  }
+}
+set free_mean [mean_late_arrival [flop_clocks [[$block findBTerm clk] getNet]]]
+utl::info FLW 756 "$raised_branches free-running branches take their clock one level higher, mean [format %.1f $free_mean] ps"
+
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
