@@ -40,14 +40,21 @@ lappend mesh_blockages [odb::dbObstruction_create $block [$tech findLayer M9] \
 # M8 across the PHY
 # The PHY draws 12 mA from its M6 bars. M8 straps cross it on both sides of its analog M8 bar and carry
 # that current out to the M9 straps beside it. pdngen trims a strap that comes within about 2 um of the
-# bar, so the strap below the bar keeps 2.4 um, and the pitch leaves two straps above it.
+# bar, so the VDD strap below the bar is placed 2.4 um from it, and the three straps next above it are
+# trimmed. Three VDD and two VSS straps then cross the PHY.
+# The 4 um pitch also keeps the current in each thin M7 strap to 2 um of travel, which set the drop over
+# the dense logic east of the buffer SRAMs.
 set analog_bar [[[$block findInst u_phy] findITerm VDDA] getBBox]
 set core_south [[$block getCoreArea] yMin]
-set m8_pitch 6.0
-set vdd_below_bar [expr {([$analog_bar yMin] - $core_south) / 1000.0 - 2.4 - 0.8}]
-set m8_offset [expr {fmod($vdd_below_bar - 3.0, $m8_pitch)}]
+set m8_pitch 4.0
+set m8_width 1.2
+set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
+set vdd_below_bar [expr {([$analog_bar yMin] - $core_south) / 1000.0 - 2.4 - $m8_width / 2}]
+set m8_offset [expr {fmod($vdd_below_bar - $m8_width - $m8_spacing, $m8_pitch)}]
 
 # core grid, M9 straps are the block's supply pins
+# The M9 straps are 3.2 um wide, as M9 carries each feed point's current along the strap for up to 10.8 um,
+# and the pattern is placed so that the straps on both sides of the PHY clear its outline by over 1 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
@@ -55,8 +62,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr {42 * $m7_pitch / 1000.0}] \
   -offset $m7_offset -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch $m8_pitch -offset $m8_offset -nets {VSS VDD}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset -nets {VSS VDD}
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 2.2 -pitch 10.8 -offset 3.2 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -69,8 +76,11 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
   -offset $phy_offset -number_of_straps $phy_straps -nets {VDD VSS}
 
 # SRAMs, 4 mA each on M4 pins, with dense M5 straps of their own
+# The core grid stops at the SRAM grid's halo. The rows stop 1.08 um from an SRAM, so with a halo of
+# 1.08 at the top and bottom the rail on the rows' last edge got no M5 strap, and fed the row beside the
+# coefficient SRAM from 30 um away. A halo of 0.81 there takes the core straps over that rail.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_64x64 fakeram7_64x256} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 0.81 1.08 0.81}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
