@@ -1,5 +1,6 @@
 # static drop of VDD and VSS at TT on the routed layout, fed at the feed points of signoff/power_sources.toml
-# Sign-off's own drop analysis stops on the limits' zero SRAM adders, so this check stands in for it.
+# Sign-off's own drop analysis stops on the limits' zero SRAM adders, so this check stands in for it, at the
+# workload's activity from scripts/workload_activity.py.
 set limit_percent 2.5
 set volts 0.7
 set phy_watts 8.4e-3
@@ -11,6 +12,13 @@ read_db $::env(ODB)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 source constraints/func.sdc
+
+# workload activity
+if {![info exists ::env(ACTIVITY)] || ![file readable $::env(ACTIVITY)]} {
+  puts "FAIL: no workload activity file (ACTIVITY)"
+  exit 1
+}
+source $::env(ACTIVITY)
 
 # layer resistance, M8 and M9 from the kit's extraction rules as in the flow's final report
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -36,6 +44,17 @@ if {$phy eq "NULL"} {
   utl::error FLW 790 "no PHY in $::env(ODB)"
 }
 psm::set_inst_power $phy [sta::cmd_scene] $phy_watts
+
+# total power
+sta::redirect_string_begin
+report_power
+set power_report [sta::redirect_string_end]
+if {![regexp {\nTotal\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_report -> internal switching leakage total]} {
+  puts "FAIL: report_power gave no total"
+  exit 1
+}
+puts [format "power %.1f mW at the workload's activity, and the PHY's %.1f mW" [expr {$total * 1e3}] [expr {$phy_watts * 1e3}]]
+
 set_pdnsim_net_voltage -net VDD -voltage $volts
 set_pdnsim_net_voltage -net VSS -voltage 0
 set_pdnsim_net_voltage -net VDDA -voltage $volts
