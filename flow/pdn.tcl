@@ -19,8 +19,10 @@ set m7_pitch [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
 set m7_half_width [expr {[$m7 getWidth] / 2}]
 set m7_width [expr {[$m7 getWidth] / 1000.0}]
 set m7_spacing [expr {(3 * $m7_pitch - [$m7 getWidth]) / 1000.0}]
+# The first strap stands a strap's width inside the core. One on the core's edge got M7-M8 vias cut to the
+# core, narrower than a V7 cut, which broke V7.AUX.1 at sign-off.
 set index 2
-while {[lindex $m7_tracks $index] - $m7_half_width < $core_west} {
+while {[lindex $m7_tracks $index] - 2 * $m7_half_width < $core_west + [$m7 getWidth]} {
   incr index 3
 }
 set m7_offset [expr {([lindex $m7_tracks $index] - $m7_half_width - $core_west) / 1000.0}]
