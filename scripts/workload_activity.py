@@ -91,7 +91,7 @@ def main():
     parser.add_argument("--coverage", help="toggle counts of an earlier run, instead of running the testbench")
     args = parser.parse_args()
 
-    work = Path(args.work)
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     coverage = Path(args.coverage) if args.coverage else build_and_run(work, args.cores)
     counts = toggle_counts(coverage)
