@@ -105,15 +105,15 @@ ones just built.
 Runs
 ----
 
-The views in ``views/`` were built from the ECO's database of run close-3 with eco-5 (flow at commit da22acb, ECO at
-7338f26). ``make check-abstract`` passed the abstract, and sign-off's comparison of the committed copies with the built
-ones ran in the release run (README, *Release 1.0*).
+The views in ``views/`` were built from the ECO's database of run close-5 with eco-7 (flow at commit 084cc4f, ECO
+script unchanged since 7338f26). ``make check-abstract`` passed the abstract, and sign-off's comparison of the
+committed copies with the built ones passed in the sign-off run of close-5 (run record *Port registers and the grid*).
 
 ``make check-model-arcs`` times one arc of each kind in the flat layout (the ECO's database with its extracted
 parasitics, the corner's libraries) and in the model, with the same constraints: ``clk`` at 889 ps, 100 ps of input
 and output delay on ``smp_data[0]`` and ``out_data[0]``, 11.52 fF on the output, ``scan_en`` at 0. It fails where the
 two differ by more than 10 ps. ``make test-check-model-arcs`` shows that it rejects a model whose setup tables for
-``smp_data[0]`` are doubled. On close-3 with eco-5:
+``smp_data[0]`` are doubled. On close-5 with eco-7:
 
 .. list-table::
    :header-rows: 1
@@ -124,30 +124,30 @@ two differ by more than 10 ps. ``make test-check-model-arcs`` shows that it reje
      - TT
      - FF
    * - ``smp_data[0]`` setup slack
-     - 1014.10, 1014.10
-     - 951.28, 951.28
-     - 911.28, 911.28
+     - 996.48, 996.48
+     - 942.10, 942.10
+     - 905.68, 905.68
    * - ``smp_data[0]`` hold slack
      -
      -
-     - -82.28, -82.28
+     - -77.50, -77.50
    * - ``out_data[0]`` setup slack
-     - 129.46, 130.02
-     - 319.72, 320.25
-     - 429.76, 430.29
+     - 159.53, 160.35
+     - 340.64, 341.43
+     - 445.42, 446.23
    * - ``out_data[0]`` hold slack
      -
      -
-     - 412.89, 422.10
+     - 397.94, 406.23
    * - ``clk`` insertion, least
-     - 334.87, 334.87
-     - 240.02, 240.02
-     - 184.90, 184.90
+     - 338.18, 338.18
+     - 242.21, 242.21
+     - 186.30, 186.30
    * - ``clk`` insertion, greatest
-     - 467.54, 467.54
-     - 344.82, 344.82
-     - 260.59, 170.29
+     - 446.99, 446.99
+     - 316.68, 219.23
+     - 247.08, 170.98
 
-The FF model's greatest insertion lies below its least, and the check fails on it. Its cause was not found. The output
-hold arc at FF is 9.2 ps optimistic, because the model keeps one clock-to-output arc, the latest. The models rest on
-typical SRAM figures, so their SS and FF figures are estimates.
+The TT and FF models' greatest insertion lies below their least, and the check fails on both. Its cause was not found.
+The output hold arc at FF is 8.3 ps optimistic, because the model keeps one clock-to-output arc, the latest. The models
+rest on typical SRAM figures, so their SS and FF figures are estimates.

@@ -7,7 +7,7 @@ documents and from estimates where they give no figure. The block sends range co
 command port and reads back the front end's settled flag. The PHY's serial pins run straight to the block's
 ``fe_ser_*`` ports on the north edge.
 
-The sign-off of run close-3 with eco-5 rests on these views. Its timing of the command port and of ``settled``, its
+The sign-off of run close-5 with eco-7 rests on these views. Its timing of the command port and of ``settled``, its
 placement and routing around the PHY, its power grid over the PHY and its drop analysis all take the PHY as the views
 describe it, and no figure of the macro itself has been measured. Every assumption behind the views is numbered under
 `Assumptions`_, with its figure, its source and what in the block breaks if it is wrong, for the mixed-signal team to
@@ -134,7 +134,7 @@ less far ahead at FF. The first tree put it 142 ps ahead of the register mean at
 run record *Clock tree and routing*). With a fixed 145 ps of hold at the pins, FF is the corner where the command pins
 are tightest. Sign-off of run drt-4 read -14.4 ps of hold there, where the clock-tree stage had estimated +12 ps.
 
-The hold fix of run close-3 with eco-5 depends on this view. At the clock-tree stage, buffers (``BUFx2_ASAP7_75t_R``) are
+The hold fix depends on this view. At the clock-tree stage, buffers (``BUFx2_ASAP7_75t_R``) are
 placed 1 um south of the keep-out, below each of the PHY's 17 command pins (``cmd_valid`` and ``cmd_data[15:0]``), one
 at a time until the pin's hold slack at FF reaches 50 ps, with at most eight on a pin. A buffer is added only while the
 pin's setup slack at SS stays above 150 ps. ``rst_n`` takes the flow's ordinary hold repair.
@@ -143,20 +143,20 @@ pin's setup slack at SS stays above 150 ps. ``rst_n`` takes the flow's ordinary 
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Command pins, run close-3 with eco-5
+   * - Command pins, run close-5 with eco-7
      - Figure
      - Stage
    * - Delay buffers placed on the 17 pins
-     - 98
+     - 108
      - Clock tree
    * - Worst hold slack at FF
-     - 50.4 ps
+     - 52.3 ps
      - Clock tree
    * - Worst setup slack at SS
-     - 156.8 ps
+     - 157.3 ps
      - Clock tree
    * - Worst hold slack at FF
-     - 17.7 ps
+     - 30.9 ps
      - Sign-off
 
 If the PHY's real insertion falls with the corner as the tree's delay does, hold at FF has more margin than the view
@@ -169,10 +169,10 @@ Power around the PHY
 --------------------
 
 The PHY's digital side draws 12 mA from its M6 bars (assumption 14). In every free gap between reserved M7 tracks over
-the PHY an M7 strap joins the bars below to the M8 straps above. The M8 straps run east-west at a 6 um pitch per net,
-1.6 um wide, and cross the PHY clear of the analog bar. They carry the current out to M9 straps beside the PHY, which
+the PHY an M7 strap joins the bars below to the M8 straps above. The M8 straps run east-west at a 4 um pitch per net,
+1.2 um wide, and cross the PHY clear of the analog bar. They carry the current out to M9 straps beside the PHY, which
 run the full height of the core. No digital M9 lies over the PHY. The figures below are block coordinates from the
-floorplan of run close-3 with eco-5, where the PHY spans x 125.712 to 158.112 um and y 115.560 to 131.760 um, and the
+floorplan of run close-5 with eco-7, where the PHY spans x 125.712 to 158.112 um and y 115.560 to 131.760 um, and the
 analog bar y 122.876 to 124.476 um.
 
 .. list-table::
@@ -182,29 +182,38 @@ analog bar y 122.876 to 124.476 um.
    * - Strap
      - Position (um)
      - Over the PHY
+   * - ``VDD`` M8
+     - y 115.276 to 116.476
+     - crosses the PHY's south edge
    * - ``VSS`` M8
-     - y 115.876 to 117.476
+     - y 117.276 to 118.476
      - crosses
    * - ``VDD`` M8
-     - y 118.876 to 120.476
+     - y 119.276 to 120.476
      - crosses, 2.4 um below the bar
    * - ``VSS`` M8
-     - y 121.876 to 123.476
-     - does not cross, ends at x 122.267 and resumes at x 159.845
+     - y 121.276 to 122.476
+     - does not cross, ends at x 122.459 and resumes at x 159.312
    * - ``VDD`` M8
-     - y 124.876 to 126.476
-     - does not cross, ends at x 124.680 and resumes at x 159.653
+     - y 123.276 to 124.476
+     - does not cross, ends at x 124.512 and resumes at x 159.845
    * - ``VSS`` M8
-     - y 127.876 to 129.476
-     - crosses, 3.4 um above the bar
+     - y 125.276 to 126.476
+     - does not cross, ends at x 122.459 and resumes at x 159.312
+   * - ``VDD`` M8
+     - y 127.276 to 128.476
+     - crosses, 2.8 um above the bar
+   * - ``VSS`` M8
+     - y 129.276 to 130.476
+     - crosses
    * - ``VDD`` M9, full height
-     - x 123.080 to 124.680
+     - x 121.480 to 124.680
      - west of the PHY
    * - ``VSS`` M9, full height
-     - x 160.880 to 162.480
+     - x 159.280 to 162.480
      - east of the PHY
    * - ``VDD`` and ``VSS`` M9, three each
-     - centred on x 129.28 to 156.28
+     - centred on x 128.48 to 155.48
      - end at y 114.560, 1 um south of the PHY
 
 Every digital M8 shape keeps at least 1 um from the analog bar, and the project's layout check fails on one that comes
@@ -225,18 +234,18 @@ same 8.4 mW to each of the PHY's supply nets, ``VDDA`` included (assumption 15).
      - Block
      - Limit
    * - ``VDD``
-     - 1.73%, estimate
+     - 1.37%, estimate
      - 2.5%
    * - ``VSS``
-     - 1.82%, estimate
+     - 1.81%, estimate
      - 2.5%
    * - ``VDDA``
      - 2.11%
      - 2.5%
 
-The ``VDD`` and ``VSS`` figures come from sign-off's drop script of run drt-3, run on drt-3's layout with the present
-grid drawn in, since sign-off could not count the drop on close-3 with eco-5 (*Anchovy-ARC chip integration*, section
-*Power*). The ``VDDA`` figure is drt-3's sign-off, on the same analog grid.
+The ``VDD`` and ``VSS`` figures are the project's own drop check on close-5 with eco-7 (``make own-drop``) at the
+PHY's supply pins, with the workload's activity, since sign-off could not count the drop (*Anchovy-ARC chip
+integration*, section *Power*). The ``VDDA`` figure is drt-3's sign-off, on the same analog grid.
 
 Before the M8 straps crossed the PHY, its current left through M7 alone, and the drop analysis of run drt-3, fed along
 the M9 pins, read 4.3% on ``VDD`` and 5.3% on ``VSS`` at the PHY.
@@ -310,13 +319,13 @@ The source of each figure is the drawing, the pin list, the specification of the
        hold at the pins against ``clk``.
      - Pin list for the figures, estimate for the reading
      - If 25 ps applies at the pins, the views are 120 ps pessimistic on hold, and the delay buffers of run
-       close-3 with eco-5 spend setup on the ranging path's last stage for nothing. If 90 ps applies at the internal
+       close-5 with eco-7 spend setup on the ranging path's last stage for nothing. If 90 ps applies at the internal
        latch, they are 120 ps pessimistic on setup. A figure above the views' in either reading lets the PHY latch a
        wrong command, which neither sign-off nor the testbench would show.
    * - 6
      - The insertion inside the macro is 120 ps, the same as its minimum and maximum, at every corner.
      - Pin list for 120 ps, estimate for every corner
-     - The clock tree places the PHY's clock pin by this figure at SS, and the hold fix of run close-3 with eco-5 is sized
+     - The clock tree places the PHY's clock pin by this figure at SS, and the hold fix of run close-5 with eco-7 is sized
        on it at FF (`Clock and hold at the command pins`_). A longer insertion at any corner raises the hold at the pins
        above 145 ps, so the command pins miss hold at FF. A shorter one at FF only wastes setup margin.
    * - 7
@@ -363,7 +372,7 @@ The source of each figure is the drawing, the pin list, the specification of the
      - ``VDD`` and ``VSS`` are six full-width M6 bars across the macro. The digital side draws 12 mA.
      - Estimate for the bars, specification for 12 mA
      - The M7 straps over the PHY land on these bars. Bars elsewhere or on another layer rebuild the grid over the PHY.
-       A larger current raises the drop at the PHY above the figures of run close-3 with eco-5.
+       A larger current raises the drop at the PHY above the figures of run close-5 with eco-7.
    * - 15
      - The views carry no power. The drop analysis adds 8.4 mW (12 mA at 0.70 V) for the PHY and applies it to ``VDD``,
        ``VSS`` and ``VDDA`` alike.

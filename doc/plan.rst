@@ -309,8 +309,9 @@ Layers and power
 
 Signals use M1 to M7. Every third M7 track is obstructed across the whole block for the top level's buses, and the
 block's abstract leaves those tracks free. Power uses the M1 and M2 rails, a grid on M5, M6 and M7, M8 straps of
-1.6 um every 6 um per rail, and M9 straps of 1.6 um every 10.8 um per rail, VDD and VSS 5.4 um apart. The M9 straps
-are the block's VDD and VSS pins. No power via stack lands on a reserved M7 track.
+1.2 um every 4 um per rail, and M9 straps of 3.2 um every 10.8 um per rail, VDD and VSS 5.4 um apart. The M9 straps
+are the block's VDD and VSS pins. No power via stack lands on a reserved M7 track. The core's M5 straps reach the
+rail on the last row edge beside each SRAM, 1.08 um from it.
 
 The PHY's analog supply VDDA has its own M9 straps above the PHY, down to the PHY's M8 bar, and the digital M9 stays
 off the PHY. The PHY's digital 12 mA leaves its M6 bars through an M7 strap in every free gap above it, onto the M8

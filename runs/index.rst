@@ -217,5 +217,50 @@ until global routing has run. Area is the standard-cell area without taps and ma
      - 0
      - 0 router, 0 DRC
      - 55,843 cells, 7,607 um2
+   * - close-4a
+     - cdbf54a
+     - detailed routing, stopped after its first pass
+     - +20.0 (global route)
+     - 0 (global route)
+     - +9.9 (global route)
+     - 0
+     - n/a
+     - as close-4
+   * - close-4
+     - 55d321b
+     - GDS
+     - +16.1 (flow)
+     - 0 (flow)
+     - -2.7 (flow)
+     - 0
+     - 0 router
+     - 55,054 logic cells, 7,566 um2
+   * - eco-6
+     - 55d321b, on close-4
+     - GDS, whole sign-off
+     - +19.5
+     - 0
+     - +4.2
+     - 0
+     - 0 router, 60 DRC (V7.AUX.1)
+     - 55,676 cells, 7,595 um2
+   * - close-5
+     - 084cc4f
+     - GDS
+     - +19.9 (flow)
+     - 0 (flow)
+     - +1.0 (flow)
+     - 0
+     - 0 router
+     - 55,079 logic cells, 7,573 um2
+   * - eco-7
+     - 084cc4f, on close-5
+     - GDS, whole sign-off
+     - +25.6
+     - 0
+     - +2.2
+     - 0
+     - 0 router, 0 DRC
+     - 55,737 cells, 7,605 um2
 
-The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3) *Closing the sign-off misses* (close-1 onwards) and *Release 1.0*.
+The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3), *Closing the sign-off misses* (close-1 to eco-5), *Release 1.0* and *Port registers and the grid* (close-4a onwards).

@@ -7,40 +7,40 @@ six-tap, range-dependent FIR equalizer, so that sweeps and FFT captures stay con
 is flat in ASAP7 at 1.125 GHz (889 ps), about 48,000 cells with 18 SRAMs, and holds the PHY as a black box whose views
 are the project's own.
 
-![Routed layout, run close-3 with eco-5](runs/pictures/close-3.png)
+![Routed layout, run close-5 with eco-7](runs/pictures/close-5.png)
 
-Routed layout of run close-3 after its timing ECO (eco-5): SRAMs in orange with their pin edge dark, the PHY in green
+Routed layout of run close-5 after its timing ECO (eco-7): SRAMs in orange with their pin edge dark, the PHY in green
 with its keep-out hatched, signal wiring by layer and the clock tree on top, ports in blue.
 
-**The design is not signed off.** The whole sign-off on run close-3 with eco-5 (flow at commit da22acb, ECO at
-7338f26) met setup and hold in both modes at SS, TT and FF, and passed the grid, routing, DRC, LVS, gate-level
-simulation, equivalence, coverage and mutants. Three items stay open in `signoff/pending`: the port registers sit up
-to 53.9 ps from the mean clock arrival (limit 44.45 ps), sign-off's power and drop analysis stop on the limits' zero
-SRAM power adder, so the drop is counted only by the project's own stand-in, which fails with the tool's default
-activity, and the FF timing model's largest clock insertion reads below its smallest. The RTL is frozen at commit
-9ebab7f, with the outline below (`doc/plan.rst`, RTL freeze).
+**The design is not signed off.** The whole sign-off on run close-5 with eco-7 (flow at commit 084cc4f) gave
+SIGNOFF OPEN: 26 checks passed, among them setup and hold in both modes at SS, TT and FF, the port registers' skew, the
+grid, routing, DRC, LVS, gate-level simulation, equivalence, coverage and mutants. Three items stay open in
+`signoff/pending`: the clock slew at TT reaches 62.2 ps at three flops of the look-ahead buffer (limit 60 ps),
+sign-off's power and drop analysis stop on the limits' zero SRAM power adder (the project's own drop check stands in
+and passes at the workload's activity), and the TT and FF timing models' largest clock insertion reads below their
+smallest. The RTL is frozen at commit 9ebab7f, with the outline below (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
-Figures are sign-off's, from the whole run on close-3 with eco-5, unless the row says otherwise. Paths through the
+Figures are sign-off's, from the whole run on close-5 with eco-7, unless the row says otherwise. Paths through the
 SRAMs and the PHY rest on typical-only or hand-written views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 889 ps at SS 0.63 V 100 C, 5% OCV | setup +24.1 ps (func and shift at 889 ps) | close-3 with eco-5, 7338f26 |
-| Hold | at SS, TT and FF | met in both modes, +7.5 ps at FF; the PHY's command pins +17.7 ps at FF | close-3 with eco-5, 7338f26 |
-| Port registers | within 44.45 ps of the mean clock arrival | 53.9 ps at SS, 48.7 ps at TT, 44.4 ps at FF: missed | close-3 with eco-5, 7338f26 |
-| Throughput | 4 samples per cycle | 4.0 | close-3 with eco-5, 7338f26 |
-| Ranging latency | at most 6 cycles | 6 | close-3 with eco-5, 7338f26 |
-| Size | about 48,000 cells | 47,849 logic cells synthesized, 55,843 placed (without fill and taps) | close-3 with eco-5, 7338f26 |
-| Outline | about 2:1 from 52%, at most 33,360 um2 | 253.152 x 131.760 um (1.92:1), 33,355.3 um2, 52.0% at the floorplan, 55.5% routed | close-3 with eco-5, 7338f26 |
-| SLVT share | at most 28% of cells | 8.1% | close-3 with eco-5, 7338f26 |
-| Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | close-3 with eco-5, 7338f26 |
-| Static IR drop | 2.5% per rail | not counted by sign-off (zero SRAM adder refused); own stand-in VDD 5.57%, VSS 10.16% with default activity: missed; estimate with sign-off's drop script of drt-3 on drt-3 re-gridded: VDD 1.73%, VSS 1.89% | close-3 with eco-5, 7338f26 |
-| Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7 (693 um on M7), no wire on a reserved track | close-3 with eco-5, 7338f26 |
-| Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | close-3 with eco-5, 7338f26 |
-| Power | reported | not counted on close-3; 171 mW on the workload at TT on drt-4 (estimate) | drt-4, 267c9ac |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches; mutants 100% caught, control 95% | close-3 with eco-5, 7338f26 |
+| Clock | 889 ps at SS 0.63 V 100 C, 5% OCV | setup +25.6 ps (func at 889 ps, shift at 10 ns) | close-5 with eco-7, 084cc4f |
+| Hold | at SS, TT and FF | met in both modes, +2.2 ps at FF; the PHY's command pins +30.9 ps at FF | close-5 with eco-7, 084cc4f |
+| Port registers | within 44.45 ps of the mean clock arrival | 24.2 ps at SS, 17.3 ps at TT, 19.1 ps at FF | close-5 with eco-7, 084cc4f |
+| Throughput | 4 samples per cycle | 4.0 | close-5 with eco-7, 084cc4f |
+| Ranging latency | at most 6 cycles | 6 | close-5 with eco-7, 084cc4f |
+| Size | about 48,000 cells | 47,849 logic cells synthesized, 55,737 placed (without fill and taps) | close-5 with eco-7, 084cc4f |
+| Outline | about 2:1 from 52%, at most 33,360 um2 | 253.152 x 131.760 um (1.92:1), 33,355.3 um2, 52.0% at the floorplan, 55.4% routed | close-5 with eco-7, 084cc4f |
+| SLVT share | at most 28% of cells | 8.1% (the flow's count after the ECO) | close-5 with eco-7, 084cc4f |
+| Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | close-5 with eco-7, 084cc4f |
+| Static IR drop | 2.5% per rail | not counted by sign-off (zero SRAM adder refused); own stand-in at the workload's activity: VDD 1.38%, VSS 1.81% | close-5 with eco-7, 084cc4f |
+| Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7 (601 um on M7), no wire on a reserved track | close-5 with eco-7, 084cc4f |
+| Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | close-5 with eco-7, 084cc4f |
+| Power | reported | not counted by sign-off on close-5; own stand-in 143 mW at TT with the workload's RTL activity, plus the PHY's 8.4 mW; sign-off's workload gave 171 mW on drt-4 (estimate) | close-5 with eco-7, 084cc4f |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches; mutants 100% caught, control 95% | close-5 with eco-7, 084cc4f |
 
 ## Tools
 
@@ -78,16 +78,18 @@ in `signoff/pending`. The block is not signed off (run record *Release 1.0*).
 
 ## Open items
 
-- Port registers: the message port's skid registers sit 53.9 ps (SS) and 48.7 ps (TT) from the mean clock arrival,
-  against 44.45 ps. Levelling the gated branches with the routed tree fixed hold but moved the mean away from them,
-  and taking their gates' clock one level higher did not close it (run record *Closing the sign-off misses*).
+- Clock slew: 62.2 ps at TT at three flops of the look-ahead buffer's output register (limit 60 ps). Their leaf buffer
+  behind the look-ahead's output clock gate drives nine flops spread over 40 um between the look-ahead SRAMs. close-3
+  had 47.9 ps there. The tree stage needs a tighter cluster for that gated branch, or the ECO a larger leaf buffer.
 - Static drop: sign-off stops on the limits' zero SRAM power adder (`tool:` rows in `signoff/pending`). `make
-  own-drop` stands in and fails with the tool's default activity (358 mW, twice the workload's power). The grid now
-  carries the PHY's current on M8 straps across it, which took drt-3's layout from 4.3% and 5.3% to 1.73% and 1.89%
-  with sign-off's own drop script, but no such figure exists for close-3.
-- The FF timing model's greatest clock insertion (170.3 ps) lies below its least (184.9 ps); the flat layout gives
-  260.6 ps. `make check-model-arcs` fails on it. The SS and TT models agree with the flat layout.
+  own-drop` stands in at the workload's activity from the RTL testbench and passes: VDD 1.38% and VSS 1.81% at 143 mW,
+  worst at the PHY's VSS pin. Its power lies below sign-off's 171 mW on drt-4, since it counts the flops' toggles in the
+  RTL; scaled to 171 mW it would read 1.65% and 2.16%.
+- The TT and FF timing models' greatest clock insertion lies below their least (TT 219.2 ps against 242.2 ps, FF 171.0 ps against 186.3 ps; the flat layout gives 316.7 and 247.1 ps); `make
+  check-model-arcs` fails on it. The SS model agrees with the flat layout. The views are written one corner a session
+  without the SDC's drivers and loads, so the cause is not the mixing of corners.
 - The ranging controller is placed beside the detector, not in the slot west of the PHY's keep-out that the plan
-  gives it. Timing holds, and the last stage runs 52 to 106 um.
+  gives it. Timing holds, and the last stage runs 52 to 106 um (run close-3; the placement of close-5 was not measured
+  again).
 - The PHY's views rest on assumptions that the mixed-signal team has to confirm (`doc/phy_views.rst`).
 - One mutant in the message unit's reset survives. It looks equivalent at the ports (`doc/verification.rst`).
