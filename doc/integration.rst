@@ -177,8 +177,10 @@ synchronizes the front end's settled line itself.
      - 19.1
      - Sign-off of run close-5 with eco-7, limit 44 ps
 
-The TT and FF models' greatest insertion lies below their least. The flat layout gives 242.2 to 316.7 ps at TT and 186.3 to 247.1 ps at FF. That model figure is an open miss,
-and the top should take the flat figures at TT and FF. It stands in the block's list of open items.
+The TT and FF models' greatest insertion lies below their least. The flat layout gives 242.2 to 316.7 ps at TT and
+186.3 to 247.1 ps at FF. That model figure is an open miss, and the top should take the flat figures at TT and FF. It
+stands in the block's list of open items, with the clock slew of 62.2 ps at TT at three flops of the look-ahead buffer
+(limit 60 ps).
 
 The port budgets count from the mean clock arrival at the block's registers. The top therefore balances the block's
 ``clk`` pin as a sink whose own insertion is that mean arrival, so that an edge reaches the block's registers when it
