@@ -108,23 +108,6 @@ proc signal_nets {} {
   return $nets
 }
 
-lassign [clock_network] clock_nets clock_cells
-set clock_before {}
-foreach net $clock_nets {
-  dict set clock_before [$net getName] [net_pins $net]
-}
-foreach inst $clock_cells {
-  dict set clock_before [$inst getName] [[$inst getMaster] getName]
-}
-set protected {}
-foreach object [concat $clock_nets $clock_cells] {
-  if {![$object isDoNotTouch]} {
-    $object setDoNotTouch 1
-    lappend protected $object
-  }
-}
-utl::info FLW 762 "[llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
-
 # fillers out, state before repair
 remove_fillers
 set cells_before {}
@@ -145,6 +128,93 @@ global_route -start_incremental
 est::set_parasitics_src global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/*DFF* */SDF* */DHL* */DLL* */ICG*}]
+
+# clock slew
+# Clock pins that read over the margin at TT on the base layout (flow/clock_slew.tcl) leave their leaf. Their
+# leaf's driver reached them over a long wire: on close-5 the look-ahead's gated leaf ran 40 um west to three flops
+# of out_entry, whose clock pins read 62.2 ps at TT (limit 60 ps). They get a leaf buffer of their own, of the
+# same master as that driver, fed from the driver's input net and placed at their centre, so that they keep the
+# tree's depth. This is the one planned change to the clock network; the nets that it touches are routed again.
+set split_nets {}
+set leaves {}
+set channel [open $::env(ECO_CLOCK_SLEW)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> inst_name pin_name slew]} {
+    utl::error FLW 774 "unread line in $::env(ECO_CLOCK_SLEW): $line"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    utl::error FLW 774 "clock pin $inst_name/$pin_name is not in the database"
+  }
+  dict lappend leaves [$net getName] $iterm
+}
+close $channel
+set split_index 0
+dict for {leaf_name iterms} $leaves {
+  set leaf [$block findNet $leaf_name]
+  set driver NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    utl::error FLW 775 "clock net $leaf_name is not driven by a clock buffer"
+  }
+  set parent [[$driver findITerm A] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $iterms]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_slew_$split_index]
+  set net [odb::dbNet_create $block clknet_eco_slew_$split_index]
+  $net setSigType CLOCK
+  if {[$leaf getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$leaf getNonDefaultRule]
+  }
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  foreach changed [list $parent $leaf $net] {
+    dict set split_nets [$changed getName] $changed
+  }
+  utl::info FLW 776 "clock slew: $count pins of $leaf_name get [$buffer getName] ([[$driver getMaster] getName]) on [$parent getName]"
+  incr split_index
+}
+utl::info FLW 777 "clock slew: $split_index leaves split"
+
+# clock network
+# Nets and cells from the clock port down through buffers and clock gates. None of them may change
+# in the repair, so they are dont_touch during it and compared after it.
+lassign [clock_network] clock_nets clock_cells
+set clock_before {}
+foreach net $clock_nets {
+  dict set clock_before [$net getName] [net_pins $net]
+}
+foreach inst $clock_cells {
+  dict set clock_before [$inst getName] [[$inst getMaster] getName]
+}
+set protected {}
+foreach object [concat $clock_nets $clock_cells] {
+  if {![$object isDoNotTouch]} {
+    $object setDoNotTouch 1
+    lappend protected $object
+  }
+}
+utl::info FLW 762 "[llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
+
 
 # output ports without a buffer
 # The last flop of some scan chains drives its scan_out port straight, and a port needs a buffer
@@ -237,7 +307,7 @@ lassign [clock_network] clock_nets clock_cells
 set clock_after {}
 foreach net $clock_nets {
   dict set clock_after [$net getName] [net_pins $net]
-  if {[dict exists $touched [$net getName]]} {
+  if {[dict exists $touched [$net getName]] && ![dict exists $split_nets [$net getName]]} {
     utl::error FLW 764 "clock net [$net getName] would be routed again"
   }
 }
