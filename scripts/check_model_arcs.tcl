@@ -170,10 +170,10 @@ read_spef $::env(SPEF)
 apply_constraints 1
 set flat_figures [port_figures]
 
-# The insertion is read over every clock sink from report_clock_latency, since it adds the PHY's own
-# insertion behind its clock pin as the model does.
+# The insertion is read over every clock sink from report_clock_latency with the PHY's own insertion behind its
+# clock pin (internal latency), as the model gives it.
 sta::redirect_string_begin
-report_clock_latency -clock clk
+report_clock_latency -include_internal_latency -clock clk
 set latency [sta::redirect_string_end]
 if {[regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} $latency -> early late]} {
   dict set flat_figures {clk insertion min} [format %.2f $early]
