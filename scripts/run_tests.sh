@@ -29,9 +29,23 @@ signoff_only() {
     signoff run signoff/anchovy_arc.toml -j "$NUM_CORES" --out "$out" "$@"
 }
 
+# The function checks run beside the flow on the cores that it leaves (15 on this machine), and report once the flow
+# is placed. The flow keeps its own thread count, so that its placement is the one that a full run makes.
+function_log="$(mktemp)"
+FUNCTION_CORES="${FUNCTION_CORES:-7}"
+NUM_CORES=$FUNCTION_CORES signoff_only build/signoff/ci_function --only lock,design,bench,coverage,mutants \
+    > "$function_log" 2>&1 &
+function_pid=$!
+
 step "model tests" python3 -m pytest -q tests
-step "signoff lock, design, bench, coverage, mutants" signoff_only build/signoff/ci_function --only lock,design,bench,coverage,mutants
-step "flow through placement" make place
+step "flow through placement" make place NUM_CORES="$NUM_CORES"
+function_checks() {
+    wait "$function_pid"
+    local status=$?
+    cat "$function_log"
+    return "$status"
+}
+step "signoff lock, design, bench, coverage, mutants" function_checks
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check rejects faults" make test-check-floorplan
 step "flow checks reject faults" make test-flow-checks
