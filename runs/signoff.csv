@@ -2,14 +2,14 @@ name,figure,value
 anchovy_arc,bench_cycles,35560
 anchovy_arc,bench_ranging_latency_cycles,6
 anchovy_arc,bench_samples_per_cycle,4
-anchovy_arc,cell_area_um2,7604.97
+anchovy_arc,cell_area_um2,7605.07
 anchovy_arc,core_area_um2,32528.6
 anchovy_arc,die_area_um2,33355.3
 anchovy_arc,excepted_endpoints,0
 anchovy_arc,exceptions,2
-anchovy_arc,hold_slack_ns,0.002228
+anchovy_arc,hold_slack_ns,0.002192
 anchovy_arc,period_ns,0.889
-anchovy_arc,setup_slack_ns,0.025604
+anchovy_arc,setup_slack_ns,0.023822
 anchovy_arc,synth_cells,51203
 anchovy_arc,timed_endpoints,29572
-anchovy_arc,wire_length_um,377204
+anchovy_arc,wire_length_um,377218
