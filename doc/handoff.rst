@@ -36,7 +36,8 @@ Views
      - ``write_timing_model`` with the functional constraints, propagated clocks and the extracted parasitics
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
      - Functional mode (``scan_en`` held at 0). Every input is an ideal driver. The clock tree's insertion is in
-       every arc. The SRAMs have typical figures at every corner.
+       every arc. The clock pin's least and greatest insertion include the PHY's own 120 ps behind its clock pin.
+       The SRAMs have typical figures at every corner.
    * - ``anchovy_arc.v``
      - Netlist without supply pins
      - ``write_verilog``, with the cells that have supply pins alone (taps, fillers, decaps) left out
@@ -105,15 +106,23 @@ ones just built.
 Runs
 ----
 
-The views in ``views/`` were built from the ECO's database of run close-5 with eco-7 (flow at commit 084cc4f, ECO
-script unchanged since 7338f26). ``make check-abstract`` passed the abstract, and sign-off's comparison of the
-committed copies with the built ones passed in the sign-off run of close-5 (run record *Port registers and the grid*).
+The views in ``views/`` were built from the ECO's database of run close-5 with eco-8 (base flow at commit 084cc4f, ECO
+at 933f899, view script at d2740ea). ``make check-abstract`` passed the abstract, and sign-off's comparison of the
+committed copies with the built ones passed in the sign-off run of eco-8 (run record *Clock slew and the models'
+insertion*).
+
+``write_timing_model`` ranks the clock's sinks by their whole latency, the PHY's 120 ps behind its clock pin included,
+but writes only the tree's delay to the sink that it picked. Where the PHY is the latest sink (TT and FF), the greatest
+insertion came out 120 ps short. The view session therefore writes the four clock-tree figures of the model from
+``report_clock_latency -include_internal_latency``, read without derates as the model is made.
 
 ``make check-model-arcs`` times one arc of each kind in the flat layout (the ECO's database with its extracted
 parasitics, the corner's libraries) and in the model, with the same constraints: ``clk`` at 889 ps, 100 ps of input
 and output delay on ``smp_data[0]`` and ``out_data[0]``, 11.52 fF on the output, ``scan_en`` at 0. It fails where the
 two differ by more than 10 ps. ``make test-check-model-arcs`` shows that it rejects a model whose setup tables for
-``smp_data[0]`` are doubled. On close-5 with eco-7:
+``smp_data[0]`` are doubled. The flat insertion is read with the same ``report_clock_latency`` command that writes the
+model's, so for the insertion the check shows that each model was written from its own corner and the layout's
+parasitics, not a second reading. On close-5 with eco-8:
 
 .. list-table::
    :header-rows: 1
@@ -124,30 +133,30 @@ two differ by more than 10 ps. ``make test-check-model-arcs`` shows that it reje
      - TT
      - FF
    * - ``smp_data[0]`` setup slack
-     - 996.48, 996.48
-     - 942.10, 942.10
-     - 905.68, 905.68
+     - 995.99, 995.99
+     - 941.81, 941.81
+     - 905.53, 905.53
    * - ``smp_data[0]`` hold slack
      -
      -
-     - -77.50, -77.50
+     - -77.34, -77.34
    * - ``out_data[0]`` setup slack
-     - 159.53, 160.35
-     - 340.64, 341.43
-     - 445.42, 446.23
+     - 160.40, 161.22
+     - 341.30, 342.09
+     - 445.91, 446.72
    * - ``out_data[0]`` hold slack
      -
      -
-     - 397.94, 406.23
+     - 397.42, 405.74
    * - ``clk`` insertion, least
-     - 338.18, 338.18
-     - 242.21, 242.21
-     - 186.30, 186.30
+     - 337.29, 337.29
+     - 241.54, 241.54
+     - 185.78, 185.78
    * - ``clk`` insertion, greatest
-     - 446.99, 446.99
-     - 316.68, 219.23
-     - 247.08, 170.98
+     - 446.89, 446.89
+     - 339.22, 339.22
+     - 290.97, 290.97
 
-The TT and FF models' greatest insertion lies below their least, and the check fails on both. Its cause was not found.
-The output hold arc at FF is 8.3 ps optimistic, because the model keeps one clock-to-output arc, the latest. The models
-rest on typical SRAM figures, so their SS and FF figures are estimates.
+The greatest insertion is a register at SS and the PHY's internal clock at TT and FF. The output hold arc at FF is
+8.3 ps optimistic, because the model keeps one clock-to-output arc, the latest. The models rest on typical SRAM
+figures, so their SS and FF figures are estimates.

@@ -7,7 +7,7 @@ front-end control PHY (``u_phy``) and drives its own front end. The views are de
 views*, and the behaviour at the ports in *Anchovy-ARC interface*. This document gives what the chip must provide
 around each instance.
 
-Figures that come from a layout are those of run close-5 with eco-7 (flow at commit 084cc4f), and of the views that
+Figures that come from a layout are those of run close-5 with eco-8 (base flow at commit 084cc4f, ECO at 933f899), and of the views that
 ``make views`` builds from its routed database. Figures fixed by the specification are marked as such (*Anchovy-ARC
 plan*, section *Targets*). Paths through the SRAMs and the PHY rest on typical-only or hand-written views, so every
 timing and power figure below is an estimate.
@@ -26,7 +26,7 @@ Both instances are placed in R0, with the block's north edge toward the die's no
      - Source
    * - Size
      - 253.152 x 131.760 um, 33,355.3 um\ :sup:`2`
-     - RTL freeze (commit 9ebab7f), floorplan of run close-5 with eco-7
+     - RTL freeze (commit 9ebab7f), floorplan of run close-5 with eco-8
    * - Orientation
      - R0 only
      - Track grid and the PHY's views, see `Orientation`_
@@ -35,10 +35,10 @@ Both instances are placed in R0, with the block's north edge toward the die's no
      - ASAP7 track grid
    * - Signal pins
      - 0.024 um wide, M4 on the west and east edges, M5 on the south and north edges
-     - Abstract of run close-5 with eco-7
+     - Abstract of run close-5 with eco-8
    * - Supply pins
      - M9 straps, see `Power`_
-     - Abstract of run close-5 with eco-7
+     - Abstract of run close-5 with eco-8
 
 The block's tracks start at the platform's offsets from its own origin. With the origin above, its M4 and M5 pins lie
 on the chip's M4 and M5 tracks and its reserved M7 tracks on the chip's M7 tracks.
@@ -80,37 +80,37 @@ Pins lie in the regions below, in block coordinates. Their exact positions are i
      - Sample transport
      - ``smp_valid``, ``smp_data[51:0]``
      - y 2.160 to 69.120, M4
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - East
      - Downconverter
      - ``out_valid``, ``out_data[63:0]``, ``out_range[5:0]``
      - y 2.160 to 82.080, M4
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - South
      - Message fabric
      - ``msg_in_valid``, ``msg_in_data[63:0]``, ``msg_in_ready``
      - x 2.160 to 54.000, M5
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - South
      - Message fabric
      - ``msg_out_valid``, ``msg_out_data[63:0]``, ``msg_out_ready``
      - x 75.040 to 122.576, M5
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - South
      - Clock and reset
      - ``clk``, ``rst_n``
      - x 124.576 to 128.576, M5
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - South
      - Test
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - x 130.576 to 166.576, M5
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - North
      - Front end
      - ``fe_ser_clk``, ``fe_ser_data``, ``fe_ser_frame``, ``fe_ser_settled``
      - x 140.736 to 143.064, M5
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
 
 The PHY lies flush with the block's north edge, and each ``fe_ser_*`` port sits directly on the PHY's serial pin of the
 same name. The block adds no wire to these four lines.
@@ -128,22 +128,22 @@ same name. The block adds no wire to these four lines.
      - out
      - 140.736 to 140.760
      - 131.280 to 131.760
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - ``fe_ser_data``
      - out
      - 141.504 to 141.528
      - 131.280 to 131.760
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - ``fe_ser_frame``
      - out
      - 142.272 to 142.296
      - 131.280 to 131.760
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - ``fe_ser_settled``
      - in
      - 143.040 to 143.064
      - 131.280 to 131.760
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
 
 Clock
 -----
@@ -162,25 +162,24 @@ synchronizes the front end's settled line itself.
      - FF
      - Source
    * - Insertion at ``clk``, least to greatest (rise)
-     - 338.2 to 447.0
-     - 242.2 to 219.2
-     - 186.3 to 171.0
-     - Timing models of run close-5 with eco-7
+     - 337.3 to 446.9
+     - 241.5 to 339.2
+     - 185.8 to 291.0
+     - Timing models of run close-5 with eco-8
    * - Mean arrival at the registers
-     - 452.2
-     - 316.9
-     - 240.1
-     - Sign-off of run close-5 with eco-7
+     - 452.0
+     - 316.8
+     - 240.0
+     - Sign-off of run close-5 with eco-8
    * - Registers on port paths, farthest from the mean
-     - 24.2
-     - 17.3
-     - 19.1
-     - Sign-off of run close-5 with eco-7, limit 44 ps
+     - 24.6
+     - 16.7
+     - 19.0
+     - Sign-off of run close-5 with eco-8, limit 44 ps
 
-The TT and FF models' greatest insertion lies below their least. The flat layout gives 242.2 to 316.7 ps at TT and
-186.3 to 247.1 ps at FF. That model figure is an open miss, and the top should take the flat figures at TT and FF. It
-stands in the block's list of open items, with the clock slew of 62.2 ps at TT at three flops of the look-ahead buffer
-(limit 60 ps).
+The greatest insertion at TT and FF is the PHY's internal clock, its clock pin plus the 120 ps that its view holds
+behind it. At SS a register is the latest sink. Sign-off of close-5 with eco-8 read at most 44.6 ps of clock slew at a
+register at TT (limit 60 ps).
 
 The port budgets count from the mean clock arrival at the block's registers. The top therefore balances the block's
 ``clk`` pin as a sink whose own insertion is that mean arrival, so that an edge reaches the block's registers when it
@@ -193,7 +192,7 @@ Scan
 ~~~~
 
 Scan shift runs at 100 MHz (10 ns) over eight chains in each instance, with ``scan_en`` held at 1. Each chain holds
-818 to 819 flops (run close-5 with eco-7). In shift, every port has half the period (5 ns) on either side
+818 to 819 flops (run close-5 with eco-8). In shift, every port has half the period (5 ns) on either side
 (specification).
 
 .. list-table::
@@ -272,17 +271,17 @@ each interface. Setup and the longest clock-to-output are taken at SS, and hold 
      - Hold at FF
      - Source
    * - ``smp_valid``, ``smp_data``
-     - -232.1
-     - 177.9
-     - Timing models of run close-5 with eco-7
+     - -231.6
+     - 177.7
+     - Timing models of run close-5 with eco-8
    * - ``msg_in_valid``, ``msg_in_data``, ``msg_out_ready``
-     - -93.0
+     - -92.5
      - 178.9
-     - Timing models of run close-5 with eco-7
+     - Timing models of run close-5 with eco-8
    * - ``rst_n``
-     - -165.8
-     - 169.1
-     - Timing models of run close-5 with eco-7
+     - -165.4
+     - 169.0
+     - Timing models of run close-5 with eco-8
 
 .. list-table::
    :header-rows: 1
@@ -293,17 +292,17 @@ each interface. Setup and the longest clock-to-output are taken at SS, and hold 
      - Shortest at FF, 1.44 fF
      - Source
    * - ``out_valid``, ``out_data``, ``out_range``
-     - 734.9
-     - 293.0
-     - Timing models of run close-5 with eco-7
+     - 734.4
+     - 292.5
+     - Timing models of run close-5 with eco-8
    * - ``msg_in_ready``, ``msg_out_valid``, ``msg_out_data``
-     - 759.0
-     - 301.2
-     - Timing models of run close-5 with eco-7
+     - 758.5
+     - 301.0
+     - Timing models of run close-5 with eco-8
 
 At FF every input must stay stable for its hold figure after the edge reaches the block's ``clk`` pin, and every
-output may change as early as its shortest clock-to-output. Inside the block, sign-off of run close-5 with eco-7 read
-25.6 ps of setup slack at SS and 2.2 ps of hold slack at FF in the functional mode.
+output may change as early as its shortest clock-to-output. Inside the block, sign-off of run close-5 with eco-8 read
+23.8 ps of setup slack at SS and 2.2 ps of hold slack at FF in the functional mode.
 
 The four ``fe_ser_*`` lines have no arc in the timing models and no constraint in the block, since they run straight
 from the PHY's serial pins, which have no timing relation to ``clk``. The chip times the serial link from the PHY's own
@@ -364,21 +363,21 @@ Power
      - 4.280 um
      - 10.8 um
      - 1.071 to 130.689 um, the three centred over the PHY (x 133.88, 144.68, 155.48) to 114.560 um
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - ``VSS``
      - 23
      - 3.2 um
      - 9.680 um
      - 10.8 um
      - 1.071 to 130.689 um, the three centred over the PHY (x 128.48, 139.28, 150.08) to 114.560 um
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - ``VDDA``
      - 4
      - 1.6 um
      - 128.112 um
      - 8.0 um
      - 122.876 to 131.760 um
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
 
 A ``VDD`` strap and the ``VSS`` strap east of it are 5.4 um apart, centre to centre. The chip's grid joins every ``VDD``
 and ``VSS`` strap along its length. The block's drop figures assume a feed at least every 21.6 um along each strap
@@ -401,7 +400,7 @@ levels add, so the chip's grid up to the block's pins may take only what the blo
    * - ``VDD``
      - 1.38% (9.6 mV), estimate
      - 1.12% (7.9 mV)
-     - The project's drop check (``make own-drop``) on run close-5 with eco-7
+     - The project's drop check (``make own-drop``) on run close-5 with eco-8
    * - ``VSS``
      - 1.81% (12.7 mV), estimate
      - 0.69% (4.8 mV)
@@ -411,7 +410,7 @@ levels add, so the chip's grid up to the block's pins may take only what the blo
      - 0.39% (2.7 mV)
      - Sign-off of run drt-3; the analog grid has not changed since
 
-Sign-off could not count the drop on close-5 with eco-7: the limits set the SRAMs' power adder to zero, since their
+Sign-off could not count the drop on close-5 with eco-8: the limits set the SRAMs' power adder to zero, since their
 Liberty power covers the specification's 4 mA per SRAM, and sign-off refuses a zero adder. The figures above are
 therefore the project's own check, at TT (0.70 V) with the feed points above, the activity of the testbench's
 sustained workload on the RTL (143 mW), and the PHY's 8.4 mW added (12 mA at 0.70 V), since its views carry no power.
@@ -470,10 +469,10 @@ PHY keep-out
      - Source
    * - PHY, ``fe_phy``, R0
      - x 125.712 to 158.112, y 115.560 to 131.760
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
    * - Keep-out
      - x 117.712 to 166.112, y 107.560 to 131.760
-     - Floorplan of run close-5 with eco-7
+     - Floorplan of run close-5 with eco-8
 
 The keep-out extends 8 um from the PHY's west, east and south sides. Its north side is the block's edge, where the PHY
 faces the die edge and has none. It holds no cells and no M1 to M3 routing. It lies wholly inside the block, so the

@@ -7,7 +7,7 @@ documents and from estimates where they give no figure. The block sends range co
 command port and reads back the front end's settled flag. The PHY's serial pins run straight to the block's
 ``fe_ser_*`` ports on the north edge.
 
-The sign-off of run close-5 with eco-7 rests on these views. Its timing of the command port and of ``settled``, its
+The sign-off of run close-5 with eco-8 rests on these views. Its timing of the command port and of ``settled``, its
 placement and routing around the PHY, its power grid over the PHY and its drop analysis all take the PHY as the views
 describe it, and no figure of the macro itself has been measured. Every assumption behind the views is numbered under
 `Assumptions`_, with its figure, its source and what in the block breaks if it is wrong, for the mixed-signal team to
@@ -143,7 +143,7 @@ pin's setup slack at SS stays above 150 ps. ``rst_n`` takes the flow's ordinary 
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Command pins, run close-5 with eco-7
+   * - Command pins, run close-5 with eco-8
      - Figure
      - Stage
    * - Delay buffers placed on the 17 pins
@@ -156,7 +156,10 @@ pin's setup slack at SS stays above 150 ps. ``rst_n`` takes the flow's ordinary 
      - 157.3 ps
      - Clock tree
    * - Worst hold slack at FF
-     - 30.9 ps
+     - 30.8 ps
+     - Sign-off
+   * - Worst setup slack at SS
+     - 153.8 ps
      - Sign-off
 
 If the PHY's real insertion falls with the corner as the tree's delay does, hold at FF has more margin than the view
@@ -172,7 +175,7 @@ The PHY's digital side draws 12 mA from its M6 bars (assumption 14). In every fr
 the PHY an M7 strap joins the bars below to the M8 straps above. The M8 straps run east-west at a 4 um pitch per net,
 1.2 um wide, and cross the PHY clear of the analog bar. They carry the current out to M9 straps beside the PHY, which
 run the full height of the core. No digital M9 lies over the PHY. The figures below are block coordinates from the
-floorplan of run close-5 with eco-7, where the PHY spans x 125.712 to 158.112 um and y 115.560 to 131.760 um, and the
+floorplan of run close-5 with eco-8, where the PHY spans x 125.712 to 158.112 um and y 115.560 to 131.760 um, and the
 analog bar y 122.876 to 124.476 um.
 
 .. list-table::
@@ -243,7 +246,7 @@ same 8.4 mW to each of the PHY's supply nets, ``VDDA`` included (assumption 15).
      - 2.11%
      - 2.5%
 
-The ``VDD`` and ``VSS`` figures are the project's own drop check on close-5 with eco-7 (``make own-drop``) at the
+The ``VDD`` and ``VSS`` figures are the project's own drop check on close-5 with eco-8 (``make own-drop``) at the
 PHY's supply pins, with the workload's activity, since sign-off could not count the drop (*Anchovy-ARC chip
 integration*, section *Power*). The ``VDDA`` figure is drt-3's sign-off, on the same analog grid.
 
@@ -319,13 +322,13 @@ The source of each figure is the drawing, the pin list, the specification of the
        hold at the pins against ``clk``.
      - Pin list for the figures, estimate for the reading
      - If 25 ps applies at the pins, the views are 120 ps pessimistic on hold, and the delay buffers of run
-       close-5 with eco-7 spend setup on the ranging path's last stage for nothing. If 90 ps applies at the internal
+       close-5 with eco-8 spend setup on the ranging path's last stage for nothing. If 90 ps applies at the internal
        latch, they are 120 ps pessimistic on setup. A figure above the views' in either reading lets the PHY latch a
        wrong command, which neither sign-off nor the testbench would show.
    * - 6
      - The insertion inside the macro is 120 ps, the same as its minimum and maximum, at every corner.
      - Pin list for 120 ps, estimate for every corner
-     - The clock tree places the PHY's clock pin by this figure at SS, and the hold fix of run close-5 with eco-7 is sized
+     - The clock tree places the PHY's clock pin by this figure at SS, and the hold fix of run close-5 with eco-8 is sized
        on it at FF (`Clock and hold at the command pins`_). A longer insertion at any corner raises the hold at the pins
        above 145 ps, so the command pins miss hold at FF. A shorter one at FF only wastes setup margin.
    * - 7
@@ -372,7 +375,7 @@ The source of each figure is the drawing, the pin list, the specification of the
      - ``VDD`` and ``VSS`` are six full-width M6 bars across the macro. The digital side draws 12 mA.
      - Estimate for the bars, specification for 12 mA
      - The M7 straps over the PHY land on these bars. Bars elsewhere or on another layer rebuild the grid over the PHY.
-       A larger current raises the drop at the PHY above the figures of run close-5 with eco-7.
+       A larger current raises the drop at the PHY above the figures of run close-5 with eco-8.
    * - 15
      - The views carry no power. The drop analysis adds 8.4 mW (12 mA at 0.70 V) for the PHY and applies it to ``VDD``,
        ``VSS`` and ``VDDA`` alike.

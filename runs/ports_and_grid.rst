@@ -261,7 +261,8 @@ close-3 had 47.9 ps at the same register and close-4 49.0 ps. The moved M7 strap
 of its own (its raised branch was 39.3 ps late where close-4's was 34.3 ps), and why this leaf's edge slowed was not
 read further. No run after close-5 was made: a
 fix belongs in the tree stage (a cluster diameter for that gated branch) or in the ECO (a larger leaf buffer, or the
-far flops on a second one), and the row stands in ``signoff/pending``.
+far flops on a second one), and the row stands in ``signoff/pending``. Run eco-8 later took the far flops onto a
+leaf of their own (run record *Clock slew and the models' insertion*).
 
 TT and FF timing models
 -----------------------
@@ -288,8 +289,9 @@ setup, hold and clock-to-output arcs agree within 8.3 ps at every corner.
      - 186.3 to 247.1 ps
 
 ``report_clock_latency -include_internal_latency`` in the same FF session (close-4) gave 191.0 to 310.3 ps, the
-greatest at the PHY's clock pin with its 120 ps, so the model's figure matches neither reading. The cause was not found,
-and ``make check-model-arcs`` fails at TT and FF.
+greatest at the PHY's clock pin with its 120 ps, so the model's figure matches neither reading. The cause was not found
+here, and ``make check-model-arcs`` fails at TT and FF. It was found later: the model writes the tree's delay to the
+PHY's clock pin without the 120 ps (run record *Clock slew and the models' insertion*).
 
 Not run
 -------

@@ -7,40 +7,41 @@ six-tap, range-dependent FIR equalizer, so that sweeps and FFT captures stay con
 is flat in ASAP7 at 1.125 GHz (889 ps), about 48,000 cells with 18 SRAMs, and holds the PHY as a black box whose views
 are the project's own.
 
-![Routed layout, run close-5 with eco-7](runs/pictures/close-5.png)
+![Routed layout, run close-5 with eco-8](runs/pictures/eco-8.png)
 
-Routed layout of run close-5 after its timing ECO (eco-7): SRAMs in orange with their pin edge dark, the PHY in green
+Routed layout of run close-5 after its timing ECO (eco-8): SRAMs in orange with their pin edge dark, the PHY in green
 with its keep-out hatched, signal wiring by layer and the clock tree on top, ports in blue.
 
-**The design is not signed off.** The whole sign-off on run close-5 with eco-7 (flow at commit 084cc4f) gave
-SIGNOFF OPEN: 26 checks passed, among them setup and hold in both modes at SS, TT and FF, the port registers' skew, the
-grid, routing, DRC, LVS, gate-level simulation, equivalence, coverage and mutants. Three items stay open in
-`signoff/pending`: the clock slew at TT reaches 62.2 ps at three flops of the look-ahead buffer (limit 60 ps),
-sign-off's power and drop analysis stop on the limits' zero SRAM power adder (the project's own drop check stands in
-and passes at the workload's activity), and the TT and FF timing models' largest clock insertion reads below their
-smallest. The RTL is frozen at commit 9ebab7f, with the outline below (`doc/plan.rst`, RTL freeze).
+**The design is not signed off.** The whole sign-off on run close-5 with eco-8 (base flow at commit 084cc4f, ECO at
+933f899) gave SIGNOFF OPEN: 27 checks passed, among them setup and hold in both modes at SS, TT and FF, the clock
+slew, the port registers' skew, the grid, routing, DRC, LVS, gate-level simulation, equivalence, coverage and mutants.
+The two items left in `signoff/pending` are `tool:` rows: sign-off's power and drop analysis stop on the limits' zero
+SRAM power adder, which signoff 1.6d refuses. The project's own drop check stands in and passes at the workload's
+activity. Every project check passes. The RTL is frozen at commit 9ebab7f, with the outline below (`doc/plan.rst`,
+RTL freeze).
 
 ## Targets and results
 
-Figures are sign-off's, from the whole run on close-5 with eco-7, unless the row says otherwise. Paths through the
+Figures are sign-off's, from the whole run on close-5 with eco-8, unless the row says otherwise. Paths through the
 SRAMs and the PHY rest on typical-only or hand-written views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 889 ps at SS 0.63 V 100 C, 5% OCV | setup +25.6 ps (func at 889 ps, shift at 10 ns) | close-5 with eco-7, 084cc4f |
-| Hold | at SS, TT and FF | met in both modes, +2.2 ps at FF; the PHY's command pins +30.9 ps at FF | close-5 with eco-7, 084cc4f |
-| Port registers | within 44.45 ps of the mean clock arrival | 24.2 ps at SS, 17.3 ps at TT, 19.1 ps at FF | close-5 with eco-7, 084cc4f |
-| Throughput | 4 samples per cycle | 4.0 | close-5 with eco-7, 084cc4f |
-| Ranging latency | at most 6 cycles | 6 | close-5 with eco-7, 084cc4f |
-| Size | about 48,000 cells | 47,849 logic cells synthesized, 55,737 placed (without fill and taps) | close-5 with eco-7, 084cc4f |
-| Outline | about 2:1 from 52%, at most 33,360 um2 | 253.152 x 131.760 um (1.92:1), 33,355.3 um2, 52.0% at the floorplan, 55.4% routed | close-5 with eco-7, 084cc4f |
-| SLVT share | at most 28% of cells | 8.1% (the flow's count after the ECO) | close-5 with eco-7, 084cc4f |
-| Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | close-5 with eco-7, 084cc4f |
-| Static IR drop | 2.5% per rail | not counted by sign-off (zero SRAM adder refused); own stand-in at the workload's activity: VDD 1.38%, VSS 1.81% | close-5 with eco-7, 084cc4f |
-| Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7 (601 um on M7), no wire on a reserved track | close-5 with eco-7, 084cc4f |
-| Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | close-5 with eco-7, 084cc4f |
-| Power | reported | not counted by sign-off on close-5; own stand-in 143 mW at TT with the workload's RTL activity, plus the PHY's 8.4 mW; sign-off's workload gave 171 mW on drt-4 (estimate) | close-5 with eco-7, 084cc4f |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches; mutants 100% caught, control 95% | close-5 with eco-7, 084cc4f |
+| Clock | 889 ps at SS 0.63 V 100 C, 5% OCV | setup +23.8 ps (func at 889 ps, shift at 10 ns) | close-5 with eco-8, 933f899 |
+| Hold | at SS, TT and FF | met in both modes, +2.2 ps at FF; the PHY's command pins +30.8 ps at FF | close-5 with eco-8, 933f899 |
+| Port registers | within 44.45 ps of the mean clock arrival | 24.6 ps at SS, 16.7 ps at TT, 19.0 ps at FF | close-5 with eco-8, 933f899 |
+| Clock slew | at most 60 ps at TT | 44.6 ps at a register | close-5 with eco-8, 933f899 |
+| Throughput | 4 samples per cycle | 4.0 | close-5 with eco-8, 933f899 |
+| Ranging latency | at most 6 cycles | 6 | close-5 with eco-8, 933f899 |
+| Size | about 48,000 cells | 47,849 logic cells synthesized, 55,737 placed (without fill and taps) | close-5 with eco-8, 933f899 |
+| Outline | about 2:1 from 52%, at most 33,360 um2 | 253.152 x 131.760 um (1.92:1), 33,355.3 um2, 52.0% at the floorplan, 55.4% routed | close-5 with eco-8, 933f899 |
+| SLVT share | at most 28% of cells | 8.0% of 55,737 cells (`make own-layout`) | close-5 with eco-8, 933f899 |
+| Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | close-5 with eco-8, 933f899 |
+| Static IR drop | 2.5% per rail | not counted by sign-off (zero SRAM adder refused); own stand-in at the workload's activity: VDD 1.38%, VSS 1.81% | close-5 with eco-8, 933f899 |
+| Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7 (601 um on M7), no wire on a reserved track | close-5 with eco-8, 933f899 |
+| Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | close-5 with eco-8, 933f899 |
+| Power | reported | not counted by sign-off on close-5; own stand-in 143 mW at TT with the workload's RTL activity, plus the PHY's 8.4 mW; sign-off's workload gave 171 mW on drt-4 (estimate) | close-5 with eco-8, 933f899 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches; mutants 100% caught, control 95% | close-5 with eco-8, 933f899 |
 
 ## Tools
 
@@ -74,22 +75,16 @@ the run table and the records of the runs.
 Release 1.0 is commit 0b0fe81, with the layout of run close-3 with eco-5. From a clean clone, `make signoff` ran at
 98052fc and `signoff run --release` at 0b0fe81 (which adds only the renewed `runs/signoff.csv`). The release run gave
 SIGNOFF FAIL: 27 checks passed, and the port registers' skew and the power and drop analysis failed. The block is not
-signed off (run record *Release 1.0*). The layout of close-5 with eco-7 has not been released.
+signed off (run record *Release 1.0*). The layout of close-5 with eco-8 has not been released.
 
 ## Open items
 
-- Clock slew: 62.2 ps at TT at three flops of the look-ahead buffer's output register (limit 60 ps). Their leaf buffer
-  behind the look-ahead's output clock gate drives nine flops spread over 40 um between the look-ahead SRAMs. close-3
-  had 47.9 ps there. The tree stage needs a tighter cluster for that gated branch, or the ECO a larger leaf buffer.
 - Static drop: sign-off stops on the limits' zero SRAM power adder (`tool:` rows in `signoff/pending`). `make
   own-drop` stands in at the workload's activity from the RTL testbench and passes: VDD 1.38% and VSS 1.81% at 143 mW,
   worst at the PHY's VSS pin. Its power lies below sign-off's 171 mW on drt-4, since it counts the flops' toggles in the
   RTL; scaled to 171 mW it would read 1.65% and 2.16%.
-- The TT and FF timing models' greatest clock insertion lies below their least (TT 219.2 ps against 242.2 ps, FF 171.0 ps against 186.3 ps; the flat layout gives 316.7 and 247.1 ps); `make
-  check-model-arcs` fails on it. The SS model agrees with the flat layout. The views are written one corner a session
-  without the SDC's drivers and loads, so the cause is not the mixing of corners.
 - The ranging controller is placed beside the detector, not in the slot west of the PHY's keep-out that the plan
-  gives it. Timing holds, and the last stage runs 52 to 106 um (run close-3; the placement of close-5 was not measured
-  again).
+  gives it. Timing holds, and the last stage runs 55 to 109 um from each command flop to its pin (close-5 with eco-8,
+  run record *Clock slew and the models' insertion*).
 - The PHY's views rest on assumptions that the mixed-signal team has to confirm (`doc/phy_views.rst`).
 - One mutant in the message unit's reset survives. It looks equivalent at the ports (`doc/verification.rst`).
