@@ -189,7 +189,9 @@ flops. The gated branches get up to three buffers ahead of each clock gate, whic
 free-running ones' arrival and the port registers within the bar below. The free-running tree's trunk nets run up to
 146 um at double spacing, which the estimate after the tree does not see, and they arrive about 28 ps sooner once
 routed (run drt-3), so the gated branches are levelled 25 ps ahead of the estimated free-running mean. Registers on port paths sit within 44 ps of the mean clock arrival, which is 5% of the
-period, and the tree aims at 30 ps of skew. Clock gates come from ``arc_clock_gate``, one per unit enable (look-ahead
+period, and the tree aims at 30 ps of skew. Clock pins must see at most 60 ps of transition at TT. The timing ECO
+reads every clock pin at TT on the routed layout and gives those above 57 ps a leaf buffer of their own, fed from the
+branch above their leaf and placed at their centre (run eco-8). Clock gates come from ``arc_clock_gate``, one per unit enable (look-ahead
 buffer and equalizer on the accepted word, the histogram lanes, the detector windows), with their test enable on
 ``scan_en``. Every gate is enabled while its unit is in reset, since a synchronous reset needs clock edges.
 
@@ -247,7 +249,7 @@ That is wider than a plain 2:1 at 52%, since the field's channels and the row of
 along its north side set the width (run record *First placement*).
 
 RTL freeze
-^^^^^^^^^^
+~~~~~~~~~~
 
 The RTL is frozen at commit 9ebab7f, and the outline with it.
 
