@@ -3,9 +3,9 @@ Clock slew and the models' insertion
 
 Run close-5 with eco-7 left one sign-off row open besides the two ``tool:`` rows: the clock slew at TT, 62.2 ps at
 three flops (limit 60 ps). The TT and FF timing models also failed the project's ``make check-model-arcs``, since
-their greatest clock insertion read below their least. Both causes were read from close-5's database, and both fixes
-went into one ECO on the same base layout (flow at 084cc4f), followed by ``make views-commit``, the whole sign-off with
-``--record`` and the project's own checks.
+their greatest clock insertion read below their least. Both causes were read from close-5's database. The clock slew's
+fix went into a new ECO on the same base layout (flow at 084cc4f), and the models' into the view script. ``make eco``
+was followed by ``make views-commit``, the whole sign-off with ``--record`` and the project's own checks.
 
 .. list-table::
    :header-rows: 1
