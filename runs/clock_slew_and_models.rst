@@ -214,6 +214,12 @@ check-model-arcs``), and all passed:
    * - Abstract, timing models
      - both pass, the models at all three corners
 
+The drop check now also writes the grid's currents (``analyze_power_grid -enable_em``) and reports the largest over
+the PHY. On eco-8, with the PHY's 12 mA, the largest was 2.55 mA in the PHY's 0.544 um ``VDD`` bar on M6 (4.7 mA/um)
+and 2.45 mA in its ``VSS`` bar (4.5 mA/um), 1.99 mA and 2.37 mA on the 1.2 um M8 straps (1.7 and 2.0 mA/um), 0.26 to
+0.28 mA on an M7 strap, and 0.38 mA (``VDD``) and 0.55 mA (``VSS``) through one M6 to M7 via stack. close-3 had 3.7 mA
+on a 1.6 um M8 strap and 3.2 mA in the M6 bar. ASAP7's technology LEF gives no current limit, so none was judged.
+
 All 15 planted faults were rejected, as on eco-7. Two more DRC draws on eco-8 (``signoff run --only drc --seed 11``
 and ``--seed 12``, 73 windows each) found nothing beyond a stock block's kinds.
 
@@ -221,5 +227,5 @@ Not run
 -------
 
 Sign-off's power and drop were tried again with signoff 1.6d and stop as before on the zero SRAM adder. The DRC deck
-drew 73 of 364 windows in each of three draws on eco-8, which need not cover the whole die. The current density in the PHY's straps was read on close-3 only (run record
-*Closing the sign-off misses*). Routing the ECO twice to see whether it gives the same wires was not tried.
+drew 73 of 364 windows in each of three draws on eco-8, which need not cover the whole die. Routing the ECO twice to
+see whether it gives the same wires was not tried.

@@ -86,8 +86,39 @@ foreach name {VDD VSS} {
   $feed setPlacementStatus FIRM
 
   set voltages $::env(REPORTS)/$name.voltage.csv
-  file delete $voltages
-  analyze_power_grid -net $name -voltage_file $voltages
+  set currents $::env(REPORTS)/$name.em.csv
+  file delete $voltages $currents
+  analyze_power_grid -net $name -voltage_file $voltages -enable_em -em_outfile $currents
+
+  # largest currents over the PHY, by layer and by via
+  # ASAP7's technology LEF gives no current limit, so these are reported and not judged.
+  set box [$phy getBBox]
+  set bounds [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  lassign $bounds west south east north
+  set largest {}
+  set channel [open $currents]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line ,] from_layer from_x from_y to_layer to_x to_y current
+    if {min($from_x, $to_x) < $west || max($from_x, $to_x) > $east || min($from_y, $to_y) < $south
+        || max($from_y, $to_y) > $north} {
+      continue
+    }
+    set key [expr {$from_layer eq $to_layer ? $from_layer : "$from_layer-$to_layer"}]
+    set current [expr {abs($current) * 1000.0}]
+    if {![dict exists $largest $key] || $current > [lindex [dict get $largest $key] 0]} {
+      dict set largest $key [list $current $from_x $from_y]
+    }
+  }
+  close $channel
+  if {[dict size $largest] == 0} {
+    utl::error FLW 793 "$name: no currents over the PHY in $currents"
+  }
+  foreach key [lsort [dict keys $largest]] {
+    lassign [dict get $largest $key] current x y
+    puts [format "%s current over the PHY: %s %.2f mA at (%s, %s) um" $name $key $current $x $y]
+  }
 
   # worst node
   set channel [open $voltages]
