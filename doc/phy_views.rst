@@ -256,7 +256,7 @@ the M9 pins, read 4.3% on ``VDD`` and 5.3% on ``VSS`` at the PHY.
 The same drop check reports the grid's largest currents over the PHY. On close-5 with eco-8 they were 2.55 mA in a
 ``VDD`` bar and 2.45 mA in a ``VSS`` bar on M6 (4.7 and 4.5 mA/um of the 0.544 um bar), 2.37 mA on a 1.2 um M8 strap
 (2.0 mA/um) and 0.55 mA through one M6 to M7 via stack. ASAP7's technology LEF gives no current limit to judge them
-against, so the PHY's owner has to confirm that its bars carry 5 mA/um.
+against, so the PHY's owner has to confirm that its bars carry 4.7 mA/um.
 
 Keep-out
 --------
