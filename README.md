@@ -70,12 +70,16 @@ registers, packets and behaviour). `doc/design_review.rst` holds the review tabl
 and the assumptions for the mixed-signal team to confirm, `doc/handoff.rst` the block's hand-off views, `doc/integration.rst` what chip integration must provide around the block, and `doc/verification.rst` the testbench plan. `runs/` keeps
 the run table and the records of the runs.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 0b0fe81, with the layout of run close-3 with eco-5. From a clean clone, `make signoff` ran at
-98052fc and `signoff run --release` at 0b0fe81 (which adds only the renewed `runs/signoff.csv`). The release run gave
-SIGNOFF FAIL: 27 checks passed, and the port registers' skew and the power and drop analysis failed. The block is not
-signed off (run record *Release 1.0*). The layout of close-5 with eco-8 has not been released.
+Release 1.1 is commit d3cc46b, with the layout of run close-5 with eco-8. From a clean clone with an empty build
+folder, `make signoff` ran at ac27d46 and rebuilt every stage to the same ECO layout, with SIGNOFF OPEN (27 checks
+passed, power and drop open as `tool:` rows) and every project check passing. The clone, brought to d3cc46b, ran
+`signoff run --release`, which gave SIGNOFF FAIL: 27 checks passed, and power and drop failed, since a release may
+leave nothing open. The block is not signed off (run record *Release 1.1*).
+
+Release 1.0 is commit 0b0fe81, with the layout of run close-3 with eco-5. Its release run failed the port registers'
+skew and the power and drop analysis (run record *Release 1.0*).
 
 ## Open items
 
