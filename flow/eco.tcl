@@ -143,11 +143,11 @@ foreach line [split [read $channel] \n] {
     continue
   }
   if {![regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> inst_name pin_name slew]} {
-    utl::error FLW 774 "unread line in $::env(ECO_CLOCK_SLEW): $line"
+    utl::error FLW 780 "unread line in $::env(ECO_CLOCK_SLEW): $line"
   }
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-    utl::error FLW 774 "clock pin $inst_name/$pin_name is not in the database"
+    utl::error FLW 781 "clock pin $inst_name/$pin_name is not in the database"
   }
   dict lappend leaves [$net getName] $iterm
 }
@@ -162,7 +162,7 @@ dict for {leaf_name iterms} $leaves {
     }
   }
   if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    utl::error FLW 775 "clock net $leaf_name is not driven by a clock buffer"
+    utl::error FLW 782 "clock net $leaf_name is not driven by a clock buffer"
   }
   set parent [[$driver findITerm A] getNet]
   set x 0
@@ -190,10 +190,10 @@ dict for {leaf_name iterms} $leaves {
   foreach changed [list $parent $leaf $net] {
     dict set split_nets [$changed getName] $changed
   }
-  utl::info FLW 776 "clock slew: $count pins of $leaf_name get [$buffer getName] ([[$driver getMaster] getName]) on [$parent getName]"
+  utl::info FLW 783 "clock slew: $count pins of $leaf_name get [$buffer getName] ([[$driver getMaster] getName]) on [$parent getName]"
   incr split_index
 }
-utl::info FLW 777 "clock slew: $split_index leaves split"
+utl::info FLW 784 "clock slew: $split_index leaves split"
 
 # clock network
 # Nets and cells from the clock port down through buffers and clock gates. None of them may change
@@ -315,7 +315,7 @@ foreach inst $clock_cells {
   dict set clock_after [$inst getName] [[$inst getMaster] getName]
 }
 if {$clock_after ne $clock_before} {
-  utl::error FLW 764 "the repair changed the clock network"
+  utl::error FLW 785 "the repair changed the clock network"
 }
 
 # nets with router markers
