@@ -19,8 +19,8 @@ OWN_TIMING = CORNER=SS LIBS='$(call own_flow_setting,SLOW_LIB_FILES)' $(OWN_TIMI
 	CORNER=FF LIBS='$(call own_flow_setting,FAST_LIB_FILES)' $(OWN_TIMING_CORNER); fast=$$?; \
 	[ $$slow -eq 0 ] && [ $$fast -eq 0 ]
 
-.PHONY: own-checks own-scan-shift own-four-state own-layout own-shift-timing own-drop own-checks-faults
-own-checks: own-scan-shift own-four-state own-layout own-shift-timing own-drop
+.PHONY: own-checks own-scan-shift own-four-state own-layout own-shift-timing own-phy-currents own-checks-faults
+own-checks: own-scan-shift own-four-state own-layout own-shift-timing own-phy-currents
 
 own-scan-shift:
 	$(OWN_PYTHON) scripts/scan_shift.py $(OWN_ODB) --work $(OWN_WORK)/scan_shift
@@ -29,18 +29,11 @@ own-four-state:
 	$(OWN_PYTHON) scripts/four_state.py --rtl --work $(OWN_WORK)/four_state_rtl
 	$(OWN_PYTHON) scripts/four_state.py --odb $(OWN_ODB) --work $(OWN_WORK)/four_state
 
-# static drop at TT with the feed points of signoff/power_sources.toml and the workload's activity, standing in for
-# sign-off's drop analysis
-OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
-OWN_ACTIVITY = $(OWN_WORK)/drop/activity.tcl
-OWN_DROP = LIBS='$(call own_flow_setting,TC_NLDM_LIB_FILES) $(call own_flow_setting,MACRO_LIBS) views/fe_phy_tt.lib' \
-	SPEF=$(OWN_SPEF_DIR)/TT.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ACTIVITY=$(OWN_ACTIVITY) \
-	$(OPENROAD) -exit -no_init -no_splash -threads $(OWN_THREADS) scripts/drop_check.tcl
-$(OWN_ACTIVITY): $(OWN_NETLIST)
-	@mkdir -p $(@D)
-	python3 scripts/workload_activity.py --netlist $< --work $(OWN_WORK)/activity --out $@ --cores $(OWN_THREADS)
-own-drop: $(OWN_ACTIVITY)
-	ODB=$(OWN_ODB) REPORTS=$(OWN_WORK)/drop $(OWN_DROP)
+# largest currents over the PHY's straps and bars, from the drop analysis of the whole sign-off run; reported, not
+# judged, since the kit gives no current limit
+OWN_IR_DIR ?= build/signoff/anchovy_arc/ir
+own-phy-currents:
+	$(OWN_PYTHON) scripts/phy_currents.py $(OWN_ODB) --ir $(OWN_IR_DIR)
 
 own-layout:
 	$(OWN_PYTHON) scripts/check_layout.py $(OWN_ODB) --synth $(OWN_SYNTH_ODB)
@@ -56,9 +49,9 @@ OWN_FAULT_RUNS = \
 	out_valid_open:four_state \
 	slvt_swap:layout keepout_cell:layout keepout_wire:layout reserved_track:layout vdda_touch:layout \
 	mesh_over_phy:layout m8_near_bar:layout pin_side:layout \
-	unclocked_flop:timing m8_vias_east:drop
+	unclocked_flop:timing
 OWN_FAULTS = $(OWN_WORK)/faults
-own-checks-faults: $(OWN_ACTIVITY)
+own-checks-faults:
 	@mkdir -p $(OWN_FAULTS)
 	@for run in $(OWN_FAULT_RUNS); do \
 		fault=$${run%%:*}; check=$${run##*:}; odb=$(OWN_FAULTS)/$$fault.odb; log=$(OWN_FAULTS)/$$fault.log; \
@@ -69,7 +62,6 @@ own-checks-faults: $(OWN_ACTIVITY)
 		four_state) $(OWN_PYTHON) scripts/four_state.py --odb $$odb --work $(OWN_FAULTS)/$$fault >> $$log 2>&1;; \
 		layout) $(OWN_PYTHON) scripts/check_layout.py $$odb >> $$log 2>&1;; \
 		timing) (export ODB=$$odb REPORTS=$(OWN_FAULTS)/$$fault; $(OWN_TIMING)) >> $$log 2>&1;; \
-		drop) mkdir -p $(OWN_FAULTS)/$$fault; ODB=$$odb REPORTS=$(OWN_FAULTS)/$$fault $(OWN_DROP) >> $$log 2>&1;; \
 		*) echo "no check named $$check"; exit 1;; \
 		esac; \
 		if [ $$? -eq 0 ]; then \
@@ -80,13 +72,13 @@ own-checks-faults: $(OWN_ACTIVITY)
 			echo "$$check rejects $$fault: $$(grep '^FAIL' $$log | grep -m1 -F -f $(OWN_FAULTS)/$$fault.expect)"; \
 		fi; \
 	done
-	@log=$(OWN_FAULTS)/renamed_flops.log; \
-	sed -E 's/^( SDF[A-Za-z0-9_]+ )\\/\1\\renamed_/' $(OWN_NETLIST) > $(OWN_FAULTS)/renamed_flops.v; \
-	if python3 scripts/workload_activity.py --netlist $(OWN_FAULTS)/renamed_flops.v --coverage $(OWN_WORK)/activity/coverage.dat \
-		--work $(OWN_FAULTS)/renamed_flops --out $(OWN_FAULTS)/renamed_flops.tcl > $$log 2>&1; then \
-		echo "workload activity passed the fault renamed_flops, see $$log"; exit 1; \
-	elif ! grep -q '^FAIL: only' $$log; then \
-		echo "workload activity failed on renamed_flops without the line 'FAIL: only', see $$log"; exit 1; \
+	@mkdir -p $(OWN_FAULTS)/garbled_current/ir; log=$(OWN_FAULTS)/garbled_current.log; \
+	cp $(OWN_IR_DIR)/VDD.current.csv $(OWN_FAULTS)/garbled_current/ir/; \
+	sed '3s/,[^,]*$$/,0.1mA/' $(OWN_IR_DIR)/VSS.current.csv > $(OWN_FAULTS)/garbled_current/ir/VSS.current.csv; \
+	if $(OWN_PYTHON) scripts/phy_currents.py $(OWN_ODB) --ir $(OWN_FAULTS)/garbled_current/ir > $$log 2>&1; then \
+		echo "phy_currents passed the fault garbled_current, see $$log"; exit 1; \
+	elif ! grep -q '^FAIL: VSS: line 3 of' $$log; then \
+		echo "phy_currents failed on garbled_current without the line 'FAIL: VSS: line 3 of', see $$log"; exit 1; \
 	else \
-		echo "workload activity rejects renamed_flops: $$(grep -m1 '^FAIL: only' $$log)"; \
+		echo "phy_currents rejects garbled_current: $$(grep -m1 '^FAIL: VSS: line 3 of' $$log)"; \
 	fi

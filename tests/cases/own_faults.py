@@ -155,15 +155,6 @@ elif fault == "unclocked_flop":
     flop.findITerm("CLK").disconnect()
     flop.findITerm("CLK").connect(odb.dbNet_create(block, "fault_clock"))
     expect = "FAIL: every scan flop clocked by clk"
-elif fault == "m8_vias_east":
-    # the VSS vias between M8 and M9 east of the buffer SRAMs removed below y 100 um, so that the logic there is
-    # fed along M9 from the north and along M8 from the west
-    for swire in block.findNet("VSS").getSWires():
-        for box in list(swire.getWires()):
-            if box.isVia() and box.getBlockVia() is not None and box.getBlockVia().getName().startswith("via8_9") \
-                    and box.xMin() > 170 * dbu and box.yMax() < 100 * dbu:
-                odb.dbSBox_destroy(box)
-    expect = "FAIL: VSS drop"
 else:
     print(f"own_faults: unknown fault {fault}", file=sys.stderr)
     sys.exit(2)

@@ -56,7 +56,7 @@ Verilog, KLayout and Python 3 with pytest.
 | `make test` | the test command: the model's tests, sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement, the floorplan and flow checks with their planted faults, and sign-off's early run on the placed database |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow by stage, into `build/flow` |
 | `make views` | the hand-off views from the ECO's database into `build/views` (`doc/handoff.rst`), with the abstract's check and the timing models' arcs against the flat layout; `make views-commit` copies the abstract and the timing models into `views/` |
-| `make own-checks`, `make own-checks-faults` | the project's own checks of what sign-off does not measure (scan shift, four-state simulation, layout targets, shift timing with `scan_en` free, and the static drop that stands in for sign-off's, at the workload's activity from the RTL testbench), and each of them failing on planted faults |
+| `make own-checks`, `make own-checks-faults` | the project's own checks of what sign-off does not measure (scan shift, four-state simulation, layout targets, shift timing with `scan_en` free), the report of the largest supply currents over the PHY from sign-off's drop analysis, and each of them failing on planted faults |
 | `make eco` | the timing ECO on the routed database, into the `eco` variant, which sign-off and the views read: clock pins over 57 ps at TT get a leaf of their own, then setup and hold repair |
 | `make power-sources` | the feed points of the drop analysis, from the floorplan's M9 stripes |
 | `make signoff` | the whole flow, the ECO and the views, then `signoff run signoff/anchovy_arc.toml`, the project's own checks and the views' checks |
