@@ -26,7 +26,7 @@ floorplan_inputs = flow/floorplan.py flow/floorplan_outline.tcl flow/floorplan_o
 place_inputs = flow/global_place_checks.tcl flow/scan_stitch.tcl flow/detail_place_checks.tcl
 cts_inputs = flow/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_delays.tcl flow/stage_report.tcl
 route_inputs = flow/route.mk flow/global_route_setup.tcl flow/global_route_report.tcl flow/stage_report.tcl \
-	flow/detail_route_setup.tcl flow/detail_route_joins.tcl
+	flow/detail_route_setup.tcl flow/detail_route_joins.tcl flow/pin_access.tcl
 finish_inputs = flow/finish.mk flow/final_report_setup.tcl flow/final_report.tcl flow/stage_report.tcl
 
 $(STAMPS)/%.hash: FORCE

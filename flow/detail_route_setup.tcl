@@ -1,3 +1,6 @@
+# pin access at one thread, so that the stage repeats
+source flow/pin_access.tcl
+
 # trunk rule at the default width
 # A double-width M5 wire that ends on a via leaves a notched shape, which M5's rectangle-only rule
 # flags: 24 Rect Only markers on trunk nets outlived all 64 passes. A vertical M6 wire of twice the

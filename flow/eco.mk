@@ -6,7 +6,7 @@ ECO_STAMPS = $(WORK)/stamps/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 # The patch touches a few hundred nets, and the router's passes after the tenth changed nothing in eco-5a.
 ECO_ROUTE_END_ITERATION = 15
-eco_inputs = flow/eco.mk flow/eco.tcl flow/clock_slew.tcl constraints/func.sdc
+eco_inputs = flow/eco.mk flow/eco.tcl flow/clock_slew.tcl flow/pin_access.tcl constraints/func.sdc
 # Clock pins over this transition at TT on the base layout get a leaf of their own in the ECO (sign-off's limit is
 # 60 ps; the margin covers the change in extraction once the split nets are routed again).
 ECO_CLOCK_SLEW_PS = 57

@@ -1,4 +1,6 @@
 source flow/stage_report.tcl
+# pin access at one thread, so that the ECO repeats
+source flow/pin_access.tcl
 
 # libraries and the routed database
 source $::env(PLATFORM_TCL)

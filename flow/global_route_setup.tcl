@@ -1,3 +1,6 @@
+# pin access at one thread, so that the stage repeats
+source flow/pin_access.tcl
+
 # routing layers
 # Signals stay on M2 to M7. The clock trunk runs on M5 and M6, where the tree was estimated, and
 # leaf nets may drop to M4: a clock pin reached only from M5 needs a via stack whose M4 and M5
