@@ -109,7 +109,9 @@ Runs
 The views in ``views/`` were built from the ECO's database of run close-5 with eco-8 (base flow at commit 084cc4f, ECO
 at 933f899, view script at d2740ea). ``make check-abstract`` passed the abstract, and sign-off's comparison of the
 committed copies with the built ones passed in the sign-off run of eco-8 (run record *Clock slew and the models'
-insertion*).
+insertion*). The release 1.2 build, a clean clone of commit 1598899 with pin access at one thread, rebuilt the
+layout and the views from an empty build folder, and its abstract and three timing models equal the committed ones
+file for file (``rebuilt``, 4 of 4; run record *Release 1.2*).
 
 ``write_timing_model`` ranks the clock's sinks by their whole latency, the PHY's 120 ps behind its clock pin included,
 but writes only the tree's delay to the sink that it picked. Where the PHY is the latest sink (TT and FF), the greatest

@@ -398,26 +398,25 @@ levels add, so the chip's grid up to the block's pins may take only what the blo
      - Left for the chip
      - Source
    * - ``VDD``
-     - 1.38% (9.6 mV), estimate
-     - 1.12% (7.9 mV)
-     - The project's drop check (``make own-drop``) on run close-5 with eco-8
+     - 1.43% (10.0 mV)
+     - 1.07% (7.5 mV)
+     - Sign-off of the release 1.2 run, on close-5 with eco-8
    * - ``VSS``
-     - 1.81% (12.7 mV), estimate
-     - 0.69% (4.8 mV)
+     - 1.87% (13.1 mV)
+     - 0.63% (4.4 mV)
      - As for ``VDD``
    * - ``VDDA``
      - 2.11% (14.8 mV)
      - 0.39% (2.7 mV)
-     - Sign-off of run drt-3; the analog grid has not changed since
+     - As for ``VDD``
 
-Sign-off could not count the drop on close-5 with eco-8: the limits set the SRAMs' power adder to zero, since their
-Liberty power covers the specification's 4 mA per SRAM, and sign-off refuses a zero adder. The figures above are
-therefore the project's own check, at TT (0.70 V) with the feed points above, the activity of the testbench's
-sustained workload on the RTL (143 mW), and the PHY's 8.4 mW added (12 mA at 0.70 V), since its views carry no power.
-Sign-off's own simulation of the workload gave 171 mW on drt-4. Scaled to that power the block's figures would read
-1.65% and 2.16%, and the chip should budget for those. Sign-off applies the PHY's figure to ``VDDA`` as well, so the
-``VDDA`` row assumes 12 mA on the analog supply too. The largest ``VDD`` drop lies in the dense logic east of the
-buffer SRAMs (x 247 um, y 46 um) and the largest ``VSS`` drop at the PHY's supply pins.
+Sign-off computes the drop at TT (0.70 V) with the feed points above, from the power of each instance on the
+testbench's sustained workload, simulated on the routed netlist: 120.6 mW in all, of which the 18 SRAMs draw 81.1 mW
+by their Liberty views and the PHY 8.4 mW (12 mA at 0.70 V) by the limits, since its views carry no power. Each SRAM's
+views draw 4.5 mA, or 8.8 mA for the register files with two clock pins, above the specification's 4 mA, so the
+figures are conservative on that count. Each rail is worst at the PHY's own supply pins, where its 12 mA enters the
+grid. Sign-off draws the PHY's 12 mA from ``VDDA`` as well, so the ``VDDA`` row assumes 12 mA on the analog supply,
+which the specification does not give (run record *Power, drop and a repeatable build*).
 
 Analog supply
 ~~~~~~~~~~~~~

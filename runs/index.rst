@@ -272,4 +272,4 @@ until global routing has run. Area is the standard-cell area without taps and ma
      - 0 router, 0 DRC
      - 55,737 cells, 7,605 um2
 
-The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3), *Closing the sign-off misses* (close-1 to eco-5), *Release 1.0*, *Port registers and the grid* (close-4a to eco-7), *Clock slew and the models' insertion* (eco-8) and *Release 1.1*.
+The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3), *Closing the sign-off misses* (close-1 to eco-5), *Release 1.0*, *Port registers and the grid* (close-4a to eco-7), *Clock slew and the models' insertion* (eco-8), *Release 1.1*, *Power, drop and a repeatable build* (the same layout, rebuilt with pin access at one thread) and *Release 1.2*.

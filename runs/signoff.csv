@@ -9,6 +9,7 @@ anchovy_arc,excepted_endpoints,0
 anchovy_arc,exceptions,2
 anchovy_arc,hold_slack_ns,0.002192
 anchovy_arc,period_ns,0.889
+anchovy_arc,power_mw,120.582
 anchovy_arc,setup_slack_ns,0.023822
 anchovy_arc,synth_cells,51203
 anchovy_arc,timed_endpoints,29572

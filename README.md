@@ -12,18 +12,19 @@ are the project's own.
 Routed layout of run close-5 after its timing ECO (eco-8): SRAMs in orange with their pin edge dark, the PHY in green
 with its keep-out hatched, signal wiring by layer and the clock tree on top, ports in blue.
 
-**The design is not signed off.** The whole sign-off on run close-5 with eco-8 (base flow at commit 084cc4f, ECO at
-933f899) gave SIGNOFF OPEN: 27 checks passed, among them setup and hold in both modes at SS, TT and FF, the clock
-slew, the port registers' skew, the grid, routing, DRC, LVS, gate-level simulation, equivalence, coverage and mutants.
-The two items left in `signoff/pending` are `tool:` rows: sign-off's power and drop analysis stop on the limits' zero
-SRAM power adder, which signoff 1.6d refuses. The project's own drop check stands in and passes at the workload's
-activity. Every project check passes. The RTL is frozen at commit 9ebab7f, with the outline below (`doc/plan.rst`,
+**Sign-off.** A clean clone of commit 1598899 rebuilt every stage with `make signoff` and came to the layout of run
+close-5 with eco-8, file for file. Its sign-off passed every check, among them setup and hold in both modes at SS, TT
+and FF, the clock slew, the port registers' skew, power and the static drop, the grid, routing, DRC, LVS, gate-level
+simulation, equivalence, coverage and mutants, but `record`, since the power figure was new; `signoff run --record`
+then passed every check and wrote it to `runs/signoff.csv`. `signoff/pending` is empty. Every project check passes.
+The release run follows in *Releases*. The RTL is frozen at commit 9ebab7f, with the outline below (`doc/plan.rst`,
 RTL freeze).
 
 ## Targets and results
 
-Figures are sign-off's, from the whole run on close-5 with eco-8, unless the row says otherwise. Paths through the
-SRAMs and the PHY rest on typical-only or hand-written views and are estimates.
+Figures are sign-off's, from the whole run on close-5 with eco-8, unless the row says otherwise; the release 1.2 run
+rebuilt that layout and read the same figures. Paths through the SRAMs and the PHY rest on typical-only or
+hand-written views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -37,10 +38,10 @@ SRAMs and the PHY rest on typical-only or hand-written views and are estimates.
 | Outline | about 2:1 from 52%, at most 33,360 um2 | 253.152 x 131.760 um (1.92:1), 33,355.3 um2, 52.0% at the floorplan, 55.4% routed | close-5 with eco-8, 933f899 |
 | SLVT share | at most 28% of cells | 8.0% of 55,737 cells (`make own-layout`) | close-5 with eco-8, 933f899 |
 | Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | close-5 with eco-8, 933f899 |
-| Static IR drop | 2.5% per rail | not counted by sign-off (zero SRAM adder refused); own stand-in at the workload's activity: VDD 1.38%, VSS 1.81% | close-5 with eco-8, 933f899 |
+| Static IR drop | 2.5% per rail, with 4 mA per SRAM and 12 mA for the PHY | VDD 1.43%, VSS 1.87%, VDDA 2.11% (12 mA assumed on VDDA too), each worst at a PHY pin | close-5 with eco-8, release 1.2 run at 1598899 |
 | Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7 (601 um on M7), no wire on a reserved track | close-5 with eco-8, 933f899 |
 | Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | close-5 with eco-8, 933f899 |
-| Power | reported | not counted by sign-off on close-5; own stand-in 143 mW at TT with the workload's RTL activity, plus the PHY's 8.4 mW; sign-off's workload gave 171 mW on drt-4 (estimate) | close-5 with eco-8, 933f899 |
+| Power | reported | 120.6 mW at TT on the workload: 18 SRAMs 81.1 mW (4.5 to 8.8 mA each by their views), the PHY's 8.4 mW, clock 8.6 mW, other logic 22.5 mW | close-5 with eco-8, release 1.2 run at 1598899 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches; mutants 100% caught, control 95% | close-5 with eco-8, 933f899 |
 
 ## Tools
@@ -83,10 +84,12 @@ skew and the power and drop analysis (run record *Release 1.0*).
 
 ## Open items
 
-- Static drop: sign-off stops on the limits' zero SRAM power adder (`tool:` rows in `signoff/pending`). `make
-  own-drop` stands in at the workload's activity from the RTL testbench and passes: VDD 1.38% and VSS 1.81% at 143 mW,
-  worst at the PHY's VSS pin. Its power lies below sign-off's 171 mW on drt-4, since it counts the flops' toggles in the
-  RTL; scaled to 171 mW it would read 1.65% and 2.16%.
+- Repeatability: OpenROAD's pin access gave the pins of one cell two different access points in seven runs at eight
+  threads, and the layout followed. The flow now runs pin access at one thread (`flow/pin_access.tcl`). Four runs of
+  pin access alone and two whole builds of 1598899 agreed; more runs would be needed to show that nothing else varies
+  (run record *Power, drop and a repeatable build*).
+- The drop at the PHY assumes its 12 mA on `VDDA` too, which the specification does not give, and the SRAMs' views
+  draw 4.5 to 8.8 mA each against the specification's 4 mA (`doc/integration.rst`, *Power*).
 - The ranging controller is placed beside the detector, not in the slot west of the PHY's keep-out that the plan
   gives it. Timing holds, and the last stage runs 55 to 109 um from each command flop to its pin (close-5 with eco-8,
   run record *Clock slew and the models' insertion*).
