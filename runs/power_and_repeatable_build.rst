@@ -229,7 +229,9 @@ side.
   -4.8 ps at fast``), and its netlist, DEF, SDC and SPEF equal eco-8's as the Release 1.1 clone had built it. Its
   abstract and three timing models equal the committed ones.
 * The working build's ECO was killed by the kernel's out-of-memory handler while the clone's detailed routing ran
-  beside it: each router held about 24 GB of the 48 GB. It ran again once the clone's routing had ended.
+  beside it: each router held about 24 GB of the 48 GB. It ran again once the clone's routing had ended,
+  and its netlist, DEF and SPEF equal the clone's; its SDC holds the same lines with two in another order, and its GDS
+  differs only in the dates of its records.
 
 So the layout of close-5 with eco-8 is what the flow makes with pin access at one thread too, and its sign-off
 figures stand. Two agreeing builds and four agreeing runs of pin access do not prove that no other step varies; a

@@ -12,13 +12,12 @@ are the project's own.
 Routed layout of run close-5 after its timing ECO (eco-8): SRAMs in orange with their pin edge dark, the PHY in green
 with its keep-out hatched, signal wiring by layer and the clock tree on top, ports in blue.
 
-**Sign-off.** A clean clone of commit 1598899 rebuilt every stage with `make signoff` and came to the layout of run
-close-5 with eco-8, file for file. Its sign-off passed every check, among them setup and hold in both modes at SS, TT
-and FF, the clock slew, the port registers' skew, power and the static drop, the grid, routing, DRC, LVS, gate-level
-simulation, equivalence, coverage and mutants, but `record`, since the power figure was new; `signoff run --record`
-then passed every check and wrote it to `runs/signoff.csv`. `signoff/pending` is empty. Every project check passes.
-The release run follows in *Releases*. The RTL is frozen at commit 9ebab7f, with the outline below (`doc/plan.rst`,
-RTL freeze).
+**The block is signed off.** `signoff run --release` on a clean clone at commit 3aa13c7 (release 1.2) gave SIGNOFF
+PASS with 30 checks passed, on the layout of run close-5 with eco-8, which the clone had rebuilt from an empty build
+folder, file for file: setup and hold in both modes at SS, TT and FF, the clock slew, the port registers' skew, power
+and the static drop, the grid, routing, DRC, LVS, gate-level simulation, equivalence, coverage, mutants, the committed
+views against the rebuilt ones and the locked limits. `signoff/pending` is empty, and every project check passes. The
+RTL is frozen at commit 9ebab7f, with the outline below (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -73,11 +72,18 @@ the run table and the records of the runs.
 
 ## Releases
 
+Release 1.2 is commit 3aa13c7, with the layout of run close-5 with eco-8, rebuilt by the flow with pin access at one
+thread (commit 1598899). A clean clone of 1598899 ran `make signoff` from an empty build folder in 10,187 s on 15
+processors and came to the same layout file for file; its sign-off failed only `record`, for the new power figure, and
+every project check passed. `signoff run --record` then gave SIGNOFF PASS and wrote `runs/signoff.csv`, and
+`signoff run --release` at 3aa13c7 gave SIGNOFF PASS with 30 checks passed. The block is signed off on that run and
+commit (run record *Release 1.2*).
+
 Release 1.1 is commit d3cc46b, with the layout of run close-5 with eco-8. From a clean clone with an empty build
 folder, `make signoff` ran at ac27d46 and rebuilt every stage to the same ECO layout, with SIGNOFF OPEN (27 checks
 passed, power and drop open as `tool:` rows) and every project check passing. The clone, brought to d3cc46b, ran
 `signoff run --release`, which gave SIGNOFF FAIL: 27 checks passed, and power and drop failed, since a release may
-leave nothing open. The block is not signed off (run record *Release 1.1*).
+leave nothing open (run record *Release 1.1*).
 
 Release 1.0 is commit 0b0fe81, with the layout of run close-3 with eco-5. Its release run failed the port registers'
 skew and the power and drop analysis (run record *Release 1.0*).
