@@ -400,7 +400,7 @@ levels add, so the chip's grid up to the block's pins may take only what the blo
    * - ``VDD``
      - 1.43% (10.0 mV)
      - 1.07% (7.5 mV)
-     - Sign-off of the release 1.2 run, on close-5 with eco-8
+     - Sign-off of the release 1.2 build, on close-5 with eco-8
    * - ``VSS``
      - 1.87% (13.1 mV)
      - 0.63% (4.4 mV)

@@ -246,7 +246,7 @@ same 8.4 mW to each of the PHY's supply nets, ``VDDA`` included (assumption 15).
      - 2.11%
      - 2.5%
 
-The figures are sign-off's in the release 1.2 run on close-5 with eco-8, at TT with the workload's power, 120.6 mW
+The figures are sign-off's in the release 1.2 build on close-5 with eco-8, at TT with the workload's power, 120.6 mW
 with the PHY's 8.4 mW (*Anchovy-ARC chip integration*, section *Power*). Every rail is worst at one of the PHY's own
 pins. The ``VDDA`` figure rests on 12 mA drawn from the analog supply, which is the digital side's figure: the analog
 current is not given anywhere. The block alone would take the whole 2.5% on ``VDDA`` at about 14 mA.
@@ -255,7 +255,7 @@ Before the M8 straps crossed the PHY, its current left through M7 alone, and the
 the M9 pins, read 4.3% on ``VDD`` and 5.3% on ``VSS`` at the PHY.
 
 ``make own-phy-currents`` reads the currents of sign-off's drop analysis (``ir/VDD.current.csv`` and
-``ir/VSS.current.csv``) and reports the largest over the PHY. In the release 1.2 run they were 2.58 mA in a ``VDD``
+``ir/VSS.current.csv``) and reports the largest over the PHY. In the release 1.2 build they were 2.58 mA in a ``VDD``
 bar and 2.53 mA in a ``VSS`` bar on M6 (4.7 mA/um of the 0.544 um bar), 2.20 mA on a 1.2 um M8 strap (1.8 mA/um) and
 0.51 mA through one M6 to M7 via. ASAP7's technology LEF gives no current limit to judge them against, and sign-off
 does not judge current density, so the PHY's owner has to confirm that its bars carry 4.7 mA/um.

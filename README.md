@@ -21,7 +21,7 @@ RTL is frozen at commit 9ebab7f, with the outline below (`doc/plan.rst`, RTL fre
 
 ## Targets and results
 
-Figures are sign-off's, from the whole run on close-5 with eco-8, unless the row says otherwise; the release 1.2 run
+Figures are sign-off's, from the whole run on close-5 with eco-8, unless the row says otherwise; the release 1.2 build
 rebuilt that layout and read the same figures. Paths through the SRAMs and the PHY rest on typical-only or
 hand-written views and are estimates.
 
@@ -37,10 +37,10 @@ hand-written views and are estimates.
 | Outline | about 2:1 from 52%, at most 33,360 um2 | 253.152 x 131.760 um (1.92:1), 33,355.3 um2, 52.0% at the floorplan, 55.4% routed | close-5 with eco-8, 933f899 |
 | SLVT share | at most 28% of cells | 8.0% of 55,737 cells (`make own-layout`) | close-5 with eco-8, 933f899 |
 | Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | close-5 with eco-8, 933f899 |
-| Static IR drop | 2.5% per rail, with 4 mA per SRAM and 12 mA for the PHY | VDD 1.43%, VSS 1.87%, VDDA 2.11% (12 mA assumed on VDDA too), each worst at a PHY pin | close-5 with eco-8, release 1.2 run at 1598899 |
+| Static IR drop | 2.5% per rail, with 4 mA per SRAM and 12 mA for the PHY | VDD 1.43%, VSS 1.87%, VDDA 2.11% (12 mA assumed on VDDA too), each worst at a PHY pin | close-5 with eco-8, release 1.2 build at 1598899 and release run at 3aa13c7 |
 | Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7 (601 um on M7), no wire on a reserved track | close-5 with eco-8, 933f899 |
 | Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | close-5 with eco-8, 933f899 |
-| Power | reported | 120.6 mW at TT on the workload: 18 SRAMs 81.1 mW (4.5 to 8.8 mA each by their views), the PHY's 8.4 mW, clock 8.6 mW, other logic 22.5 mW | close-5 with eco-8, release 1.2 run at 1598899 |
+| Power | reported | 120.6 mW at TT on the workload: 18 SRAMs 81.1 mW (4.5 to 8.8 mA each by their views), the PHY's 8.4 mW, clock 8.6 mW, other logic 22.5 mW | close-5 with eco-8, release 1.2 build at 1598899 and release run at 3aa13c7 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches; mutants 100% caught, control 95% | close-5 with eco-8, 933f899 |
 
 ## Tools
