@@ -233,6 +233,10 @@ side.
   and its netlist, DEF and SPEF equal the clone's; its SDC holds the same lines with two in another order, and its GDS
   differs only in the dates of its records.
 
+* Two further runs of the global route stage at 1598899, from the same clock-tree database with 4 and with 15
+  processors visible, wrote the same DEF, the same guides and the same preferred access points for all 190,407 signal
+  pins as the working build's, which are also close-5's.
+
 So the layout of close-5 with eco-8 is what the flow makes with pin access at one thread too, and its sign-off
 figures stand. Two agreeing builds and four agreeing runs of pin access do not prove that no other step varies; a
 difference would show in sign-off's ``rebuilt``, which compares the committed views with each build's.

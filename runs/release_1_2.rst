@@ -98,5 +98,6 @@ Open
 
 Nothing stands in ``signoff/pending``. What sign-off does not judge stays open in the README: the PHY's views rest on
 assumptions that the mixed-signal team has to confirm, among them the 12 mA that the drop analysis draws from
-``VDDA``; the SRAMs' views draw more than the specification's 4 mA each; the repeatability rests on two builds and
-four runs of pin access; one control mutant survives and looks equivalent at the ports.
+``VDDA``; the SRAMs' views draw more than the specification's 4 mA each; the repeatability rests on two builds, three
+runs of the global route stage and four runs of pin access; one control mutant survives and looks equivalent at the
+ports.
