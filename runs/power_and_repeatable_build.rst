@@ -17,6 +17,8 @@ Power and drop on close-5 with eco-8
 ------------------------------------
 
 ``signoff run --only power,ir`` ran on the eco-8 layout of the working build, with the new limits. Both passed.
+The whole sign-off of the release 1.2 build, on the same layout rebuilt, gave the same figures in every digit of
+``report.json``.
 
 .. list-table::
    :header-rows: 1
@@ -43,27 +45,88 @@ Power and drop on close-5 with eco-8
      - 2.114% (14.8 mV) at ``u_phy`` (141.912, 123.676) um
 
 Each rail is worst at one of the PHY's own pins, where its 12 mA enters the grid. ``power/instances.tsv`` gives each
-SRAM's power, against the specification's 4 mA (2.8 mW at 0.70 V) per SRAM:
+SRAM's power, against the specification's 4 mA (2.8 mW at 0.70 V) per SRAM. The release 1.2 build's sign-off wrote
+the same 18 rows.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAMs
+   * - SRAM
      - Master
-     - Power each
-     - Current each
-   * - ``u_coef.u_ram``, ``u_log.u_ram``
-     - ``fakeram7_64x256``, ``fakeram_256x64``
+     - Power
+     - Current at 0.70 V
+   * - ``u_coef.u_ram``
+     - ``fakeram7_64x256``
      - 3.152 mW
      - 4.50 mA
-   * - ``u_lookahead.g_pair[0..3].u_high``, ``.u_low`` (8)
-     - ``fakeram_256x64``
-     - 3.169 to 3.176 mW
-     - 4.53 to 4.54 mA
-   * - ``u_hist.g_lane[0..3].u_bank0``, ``.u_bank1`` (8)
+   * - ``u_hist.g_lane[0].u_bank0``
      - ``fakeregfile_64x64``
-     - 6.175 to 6.177 mW
+     - 6.177 mW
      - 8.82 mA
+   * - ``u_hist.g_lane[0].u_bank1``
+     - ``fakeregfile_64x64``
+     - 6.176 mW
+     - 8.82 mA
+   * - ``u_hist.g_lane[1].u_bank0``
+     - ``fakeregfile_64x64``
+     - 6.175 mW
+     - 8.82 mA
+   * - ``u_hist.g_lane[1].u_bank1``
+     - ``fakeregfile_64x64``
+     - 6.177 mW
+     - 8.82 mA
+   * - ``u_hist.g_lane[2].u_bank0``
+     - ``fakeregfile_64x64``
+     - 6.176 mW
+     - 8.82 mA
+   * - ``u_hist.g_lane[2].u_bank1``
+     - ``fakeregfile_64x64``
+     - 6.175 mW
+     - 8.82 mA
+   * - ``u_hist.g_lane[3].u_bank0``
+     - ``fakeregfile_64x64``
+     - 6.175 mW
+     - 8.82 mA
+   * - ``u_hist.g_lane[3].u_bank1``
+     - ``fakeregfile_64x64``
+     - 6.177 mW
+     - 8.82 mA
+   * - ``u_log.u_ram``
+     - ``fakeram_256x64``
+     - 3.152 mW
+     - 4.50 mA
+   * - ``u_lookahead.g_pair[0].u_high``
+     - ``fakeram_256x64``
+     - 3.174 mW
+     - 4.53 mA
+   * - ``u_lookahead.g_pair[0].u_low``
+     - ``fakeram_256x64``
+     - 3.176 mW
+     - 4.54 mA
+   * - ``u_lookahead.g_pair[1].u_high``
+     - ``fakeram_256x64``
+     - 3.170 mW
+     - 4.53 mA
+   * - ``u_lookahead.g_pair[1].u_low``
+     - ``fakeram_256x64``
+     - 3.169 mW
+     - 4.53 mA
+   * - ``u_lookahead.g_pair[2].u_high``
+     - ``fakeram_256x64``
+     - 3.170 mW
+     - 4.53 mA
+   * - ``u_lookahead.g_pair[2].u_low``
+     - ``fakeram_256x64``
+     - 3.170 mW
+     - 4.53 mA
+   * - ``u_lookahead.g_pair[3].u_high``
+     - ``fakeram_256x64``
+     - 3.169 mW
+     - 4.53 mA
+   * - ``u_lookahead.g_pair[3].u_low``
+     - ``fakeram_256x64``
+     - 3.169 mW
+     - 4.53 mA
 
 Every SRAM draws more than the specification's 4 mA, since the views charge 1.345 pJ at each clock edge whether the
 SRAM is accessed or not (3.02 mW at 1.125 GHz), and the register file has two clock pins. The drop analysis therefore
