@@ -299,6 +299,8 @@ side.
 * Two further runs of the global route stage at 1598899, from the same clock-tree database with 4 and with 15
   processors visible, wrote the same DEF, the same guides and the same preferred access points for all 190,407 signal
   pins as the working build's, which are also close-5's.
+* A third run of the detailed route stage at 1598899, from the working build's global route database with 8
+  processors visible, went through the same passes and wrote the same routed DEF as the working build's.
 
 So the layout of close-5 with eco-8 is what the flow makes with pin access at one thread too, and its sign-off
 figures stand. Two agreeing builds and four agreeing runs of pin access do not prove that no other step varies; a

@@ -92,8 +92,9 @@ skew and the power and drop analysis (run record *Release 1.0*).
 
 - Repeatability: OpenROAD's pin access gave the pins of one cell two different access points in seven runs at eight
   threads, and the layout followed. The flow now runs pin access at one thread (`flow/pin_access.tcl`). Four runs of
-  pin access alone, three runs of the global route stage and two whole builds of 1598899 agreed; more runs would be
-  needed to show that nothing else varies (run record *Power, drop and a repeatable build*).
+  pin access alone, three runs of the global route stage, a third of detailed routing and two whole builds of 1598899
+  agreed; more runs would be needed to show that nothing else varies (run record *Power, drop and a repeatable
+  build*).
 - The drop at the PHY assumes its 12 mA on `VDDA` too, which the specification does not give, and the SRAMs' views
   draw 4.5 to 8.8 mA each against the specification's 4 mA (`doc/integration.rst`, *Power*).
 - The ranging controller is placed beside the detector, not in the slot west of the PHY's keep-out that the plan
