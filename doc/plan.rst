@@ -195,6 +195,37 @@ branch above their leaf and placed at their centre (run eco-8). Clock gates come
 buffer and equalizer on the accepted word, the histogram lanes, the detector windows), with their test enable on
 ``scan_en``. Every gate is enabled while its unit is in reset, since a synchronous reset needs clock edges.
 
+Every SRAM clock pin is gated too, by an ``arc_clock_gate`` whose enable is the macro's own enable in the same cycle,
+so that an SRAM's clock runs only on the cycles that it is accessed. The macros' read data holds while their clocks
+are stopped, as it does with the enable low, so no read path changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - SRAMs
+     - Gates
+     - Enable
+   * - Look-ahead buffer, 4 pairs
+     - ``u_lookahead.g_pair[p].u_ram_gate``, one per pair on both macros' ``clk``
+     - the pair's registered enable, which also drives ``ce_in``
+   * - Histogram, 8 register files
+     - ``u_hist.g_lane[l].u_bankb_read_gate`` on ``rclk`` and ``u_hist.g_lane[l].u_bankb_write_gate`` on ``wclk``
+     - that port's read or write enable
+   * - Coefficients
+     - ``u_coef.u_ram_gate`` on ``clk``
+     - the macro's enable (fetch, access or refresh)
+   * - Range log
+     - ``u_log.u_ram_gate`` on ``clk``
+     - the macro's enable (an admitted entry or a readout)
+
+An SRAM clock pin is 25 fF, more than an ICGx1 drives within the clock slew bar, so each gate drives one clock buffer
+per macro clock pin (two for a look-ahead pair). The clock tree hooks take each gate and its pins off the clock net
+before the tree is built, hang each SRAM pin through its buffer where it would hang ungated, and then move the buffers
+onto the gate's output and the gate's clock input to the tap, or one or two levels above it, whose arrival at SS at
+the SRAM pins comes nearest the ungated one. The levelling of gates against the free-running flops skips the SRAM
+gates, which clock no flops.
+
 Sign-off times ``func`` and ``shift`` with ``scan_en`` held by case analysis. The flow repairs from a third SDC of its
 own, with the 889 ps clock and ``scan_en`` left free. An ICG whose test enable is held at 1 passes no edge in OpenSTA,
 so repair from the ``shift`` SDC would leave the shift paths behind the gates unrepaired.
@@ -267,6 +298,19 @@ The RTL is frozen at commit 9ebab7f, and the outline with it.
 
 After the freeze an RTL change needs a reason from a sign-off report, a review finding or a failing test, and its
 commit names that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change after the freeze
+     - Reason
+   * - A clock gate on every SRAM clock pin (the table under *Clocking*), and a ``scan_en`` input on the range log
+       unit for its gate's test enable; nothing changes at the block's ports
+     - Sign-off's power report of release 1.2: 120.6 mW at TT on the workload, of which the 18 SRAMs take 81.1 mW,
+       since their views charge 1.345 pJ for every edge at every clock pin whether the macro is enabled or not. Both
+       register files of a histogram lane drew 6.18 mW, though one only waits for readout, and each look-ahead SRAM
+       3.15 mW, though a pair is accessed on about a quarter of the cycles.
 
 .. list-table::
    :header-rows: 1

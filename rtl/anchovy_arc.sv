@@ -275,6 +275,7 @@ module anchovy_arc #(
     arc_log u_log (
         .clk             (clk),
         .reset           (reset_log),
+        .scan_en         (scan_en),
         .log_valid       (log_valid),
         .log_entry       (log_entry),
         .pop_write       (pop_write),

@@ -31,6 +31,7 @@ module arc_coef (
     logic         access_read_done;
     logic         refresh_read;
     logic         ram_enable;
+    logic         ram_clk;
     logic         ram_write;
     logic [5:0]   ram_address;
     logic [255:0] ram_write_data;
@@ -109,8 +110,16 @@ module arc_coef (
         ram_write_data = {op_data, staging[2], staging[1], staging[0]};
     end
 
+    // the macro's clock runs only on the cycles that it is enabled
+    arc_clock_gate u_ram_gate (
+        .clk         (clk),
+        .enable      (ram_enable),
+        .test_enable (scan_en),
+        .gated_clk   (ram_clk)
+    );
+
     arc_ram_sp_64x256 u_ram (
-        .clk        (clk),
+        .clk        (ram_clk),
         .enable     (ram_enable),
         .write      (ram_write),
         .address    (ram_address),

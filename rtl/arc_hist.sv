@@ -45,6 +45,10 @@ module arc_hist (
     logic [3:0]  bank1_write_enable;
     logic [5:0]  bank1_write_address [4];
     logic [63:0] bank1_write_data [4];
+    logic [3:0]  bank0_read_clk;
+    logic [3:0]  bank0_write_clk;
+    logic [3:0]  bank1_read_clk;
+    logic [3:0]  bank1_write_clk;
 
     assign count_valid = in_valid & hist_enable;
     assign clear_busy = state == RESET_CLEAR;
@@ -153,8 +157,38 @@ module arc_hist (
             .bank1_write_data    (bank1_write_data[lane])
         );
 
+        // each register file port has a clock gate of its own, open exactly when that port is accessed
+        arc_clock_gate u_bank0_read_gate (
+            .clk         (clk),
+            .enable      (bank0_read_enable[lane]),
+            .test_enable (scan_en),
+            .gated_clk   (bank0_read_clk[lane])
+        );
+
+        arc_clock_gate u_bank0_write_gate (
+            .clk         (clk),
+            .enable      (bank0_write_enable[lane]),
+            .test_enable (scan_en),
+            .gated_clk   (bank0_write_clk[lane])
+        );
+
+        arc_clock_gate u_bank1_read_gate (
+            .clk         (clk),
+            .enable      (bank1_read_enable[lane]),
+            .test_enable (scan_en),
+            .gated_clk   (bank1_read_clk[lane])
+        );
+
+        arc_clock_gate u_bank1_write_gate (
+            .clk         (clk),
+            .enable      (bank1_write_enable[lane]),
+            .test_enable (scan_en),
+            .gated_clk   (bank1_write_clk[lane])
+        );
+
         arc_ram_tp_64x64 u_bank0 (
-            .clk           (clk),
+            .read_clk      (bank0_read_clk[lane]),
+            .write_clk     (bank0_write_clk[lane]),
             .read_enable   (bank0_read_enable[lane]),
             .read_address  (bank0_read_address[lane]),
             .read_data     (bank0_read_data[lane]),
@@ -164,7 +198,8 @@ module arc_hist (
         );
 
         arc_ram_tp_64x64 u_bank1 (
-            .clk           (clk),
+            .read_clk      (bank1_read_clk[lane]),
+            .write_clk     (bank1_write_clk[lane]),
             .read_enable   (bank1_read_enable[lane]),
             .read_address  (bank1_read_address[lane]),
             .read_data     (bank1_read_data[lane]),

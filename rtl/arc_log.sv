@@ -1,6 +1,7 @@
 module arc_log (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_en,
     input  logic        log_valid,
     input  logic [63:0] log_entry,
     input  logic        pop_write,
@@ -32,6 +33,7 @@ module arc_log (
     logic        read_hit;
 
     logic        ram_enable;
+    logic        ram_clk;
     logic [7:0]  ram_address;
     logic [63:0] ram_read_data;
 
@@ -105,8 +107,16 @@ module arc_log (
     assign ram_enable = admit | read_issue;
     assign ram_address = entry_valid ? head : read_row;
 
+    // the macro's clock runs only on the cycles that it is enabled
+    arc_clock_gate u_ram_gate (
+        .clk         (clk),
+        .enable      (ram_enable),
+        .test_enable (scan_en),
+        .gated_clk   (ram_clk)
+    );
+
     arc_ram_sp_256x64 u_ram (
-        .clk        (clk),
+        .clk        (ram_clk),
         .enable     (ram_enable),
         .write      (entry_valid),
         .address    (ram_address),

@@ -32,6 +32,7 @@ module arc_lookahead (
 
     // pairs and their port registers
     logic [3:0]   ram_enable;
+    logic [3:0]   ram_clk;
     logic         ram_write;
     logic [7:0]   ram_address;
     logic [58:0]  low_entry;
@@ -153,8 +154,16 @@ module arc_lookahead (
     end
 
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+        // one clock gate for both macros of a pair, open exactly when the pair is enabled
+        arc_clock_gate u_ram_gate (
+            .clk         (clk),
+            .enable      (ram_enable[pair]),
+            .test_enable (scan_en),
+            .gated_clk   (ram_clk[pair])
+        );
+
         arc_ram_sp_256x64 u_low (
-            .clk        (clk),
+            .clk        (ram_clk[pair]),
             .enable     (ram_enable[pair]),
             .write      (ram_write),
             .address    (ram_address),
@@ -163,7 +172,7 @@ module arc_lookahead (
         );
 
         arc_ram_sp_256x64 u_high (
-            .clk        (clk),
+            .clk        (ram_clk[pair]),
             .enable     (ram_enable[pair]),
             .write      (ram_write),
             .address    (ram_address),
