@@ -1,4 +1,4 @@
-# Clock pins whose transition at TT, on the routed base layout with its extracted parasitics, exceeds the ECO's
+# Clock pins, the SRAMs' among them, whose transition at TT, on the routed base layout with its extracted parasitics, exceeds the ECO's
 # margin. Sign-off judges the clock slew at TT, and the ECO's own session holds only the slow and fast corners, so
 # this session lists the pins for it (flow/eco.tcl, clock slew): each line holds the database's instance name, the
 # pin and the transition in ps.
@@ -13,7 +13,7 @@ source $::env(SDC)
 set margin $::env(LIMIT_PS)
 set pins 0
 set rows {}
-foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk] [get_pins -hierarchical */rclk] [get_pins -hierarchical */wclk]] {
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew]} {
     error "no transition at [get_full_name $pin]"

@@ -3,7 +3,9 @@
 # to its clock pin scales with the corner, so the command pins need more data delay at FF than the
 # hold repair's margin gives: sign-off of run drt-4 read -14.4 ps there where this stage had read
 # +12, since the routed free-running tree launches up to 24 ps sooner at FF than estimated. Buffers placed just outside the keep-out, below each pin, add delay until the fast corner's
-# hold slack reaches the target, as long as the slow corner's setup slack stays above its floor.
+# hold slack reaches the target, as long as the slow corner's setup slack stays above its floor. With the SRAM clock
+# gates' placement the tree reached the PHY's clock pin about 37 ps ahead of the launching flops' leaf at FF, and
+# eight buffers a pin left the command pins at 23 to 33 ps, so a pin takes up to twelve.
 proc pin_slack {pin delay scene} {
   set path [lindex [sta::find_timing_paths -to $pin -path_delay $delay -scenes $scene] 0]
   if {$path eq ""} {
@@ -21,7 +23,7 @@ foreach pin [get_pins {u_phy/cmd_valid u_phy/cmd_data[*]}] {
   set box [$iterm getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {double($keepout_bottom) / $dbu - 1.0}]]
   set count 0
-  while {$count < 8 && [pin_slack $pin min fast] < $phy_hold_target && [pin_slack $pin max slow] > $phy_setup_floor} {
+  while {$count < 12 && [pin_slack $pin min fast] < $phy_hold_target && [pin_slack $pin max slow] > $phy_setup_floor} {
     incr count
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location -buffer_name phy_delay -net_name phy_delay_net
     # supplies first, since a dont_touch cell takes no new connection

@@ -131,6 +131,126 @@ set ::clock_tree_built 1
 source $::env(REPAIR_SDC)
 estimate_parasitics -placement
 
+# SRAM clock gates onto the register tree
+# Each SRAM clock pin now hangs, through its buffer, where it would hang without its gate, and its late arrival
+# at SS there is the target. Then each gate takes its pins' buffers onto its own output, a register file's
+# second pin getting a buffer of its own, since its read and write clocks have a gate each. The gate's clock
+# input goes where the buffers were fed, or one or two levels higher up the tree, whichever brings the mean
+# arrival at its SRAM pins nearest the target, since the gate adds its own delay.
+proc sram_arrival {iterms} {
+  set total 0.0
+  foreach pin [sta_pins $iterms] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      utl::error FLW 790 "no clock arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+set sram_targets {}
+dict for {gate_name iterms} $::sram_gates {
+  dict set sram_targets $gate_name [sram_arrival $iterms]
+}
+set sram_group_buffers {}
+dict for {gate_name iterms} $::sram_gates {
+  set gate [$block findInst $gate_name]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set name [string map {. _ \\ "" [ "" ] ""} $gate_name]
+  set tap ""
+  set index 0
+  foreach iterm $iterms {
+    set leaf [$iterm getNet]
+    set buffer [[$leaf getFirstOutput] getInst]
+    set feed [[$buffer findITerm A] getNet]
+    if {$tap eq ""} {
+      set tap $feed
+    } elseif {$feed ne $tap} {
+      utl::error FLW 791 "the SRAM pins of $gate_name hang on [$tap getName] and [$feed getName]"
+    }
+    set driver [$feed getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_sram_group_* [[$driver getInst] getName]]} {
+      dict set sram_group_buffers [[$driver getInst] getName] 1
+    }
+    set others 0
+    foreach load [$leaf getITerms] {
+      if {[$load isInputSignal] && $load ni $iterms} {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      # the buffer serves this gate's pins alone, so it moves onto the gate's output
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $gclk
+    } else {
+      # the buffer also feeds the other port of a register file: this pin gets a buffer of its own
+      $iterm disconnect
+      $iterm connect $gclk
+      set box [$iterm getBBox]
+      estimate_parasitics -placement
+      buffer_clock_pins [list $iterm] BUFx4_ASAP7_75t_R ${name}_$index [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr index
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  set target [dict get $sram_targets $gate_name]
+  set best ""
+  set candidate $tap
+  for {set level 0} {$level < 3} {incr level} {
+    $clock_pin disconnect
+    $clock_pin connect $candidate
+    estimate_parasitics -placement
+    set arrival [sram_arrival $iterms]
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $candidate $arrival $level]
+    }
+    set above [net_above $candidate]
+    if {$above eq $candidate} {
+      break
+    }
+    set candidate $above
+  }
+  lassign $best chosen arrival level
+  $clock_pin disconnect
+  $clock_pin connect $chosen
+  utl::info FLW 792 [format "SRAM clock gate %s on %s, %d levels above its pins' tap %s: %s, arrival %.1f ps at SS against %.1f ungated" \
+    $gate_name [$chosen getName] $level [$tap getName] \
+    [join [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] " under " [[[[$iterm getNet] getFirstOutput] getInst] getName]}] ", "] \
+    $arrival $target]
+}
+# a shared SRAM buffer whose gates all hang higher up is left without loads, and goes
+foreach buffer_name [dict keys $sram_group_buffers] {
+  set buffer [$block findInst $buffer_name]
+  set output [[$buffer findITerm Y] getNet]
+  set loads 0
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    utl::info FLW 793 "$buffer_name has no load left and is removed"
+  }
+}
+estimate_parasitics -placement
+foreach iterm $::sram_clock_pins {
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  set gate [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]] || ![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 794 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not under a buffer of its clock gate"
+  }
+}
+
 # clock gate branches level with the free-running flops
 # The tree builder leaves each clock gate's flops up to 80 ps ahead of the free-running ones,
 # which drags the mean arrival that the port budgets count from away from the port registers
@@ -261,6 +381,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set gated [flop_clocks [[$inst findITerm GCLK] getNet]]
+  # an SRAM clock gate clocks no flop, and was placed on the tree above
+  if {[llength $gated] == 0} {
+    continue
+  }
   set box [$inst getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   set name [string map {. _ \\ "" [ "" ] ""} [$inst getName]]
@@ -329,7 +453,7 @@ while {[llength $nets] > 0} {
     if {([string match BUF* $master] || [string match ICG* $master]) && $output ne "NULL"} {
       lappend nets $output
     }
-    if {![string match BUF* $master]} {
+    if {![string match BUF* $master] && ![dict exists $::sram_gates [$inst getName]]} {
       set trunk 0
     }
   }
