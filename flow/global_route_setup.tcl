@@ -30,17 +30,20 @@ foreach bterm [$block getBTerms] {
     continue
   }
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer
+  set buffer [[[$bterm getNet] getFirstOutput] getInst]
+  # The port buffer is dont_touch, so the repair after global routing cannot put a buffer in front of it: it stopped
+  # there with RSZ-3006 on a long scan hop to scan_out once the SRAM clock gates had moved the placement. A feed buffer
+  # beside it takes the net from the driver, so that repair may buffer that net.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$buffer getName]/A] -buffer_name port_feed \
+    -net_name port_feed_net -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]]
   # supplies first, since a dont_touch cell takes no new connection: run drt-4 left these two
   # buffers off VDD and VSS
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-      [$buffer findITerm VDD] connect [$block findNet VDD]
-      [$buffer findITerm VSS] connect [$block findNet VSS]
-      $buffer setDoNotTouch 1
-    }
-  }
-  utl::info FLW 777 "[$bterm getName] gets a buffer, it was driven by [$driver getName]"
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setDoNotTouch 1
+  utl::info FLW 777 "[$bterm getName] gets a buffer and a feed buffer, it was driven by [$driver getName]"
   incr port_buffers
 }
 if {$port_buffers > 0} {
