@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-OPENROAD ?= openroad
+# every OpenROAD session runs with address randomisation off (flow/openroad.sh)
+OPENROAD ?= $(CURDIR)/flow/openroad.sh
 VARIANT ?= base
 NUM_CORES ?= 8
 WORK = build/flow
@@ -11,7 +12,8 @@ STAMPS = $(WORK)/stamps/$(VARIANT)
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	OPENROAD_EXE=$(CURDIR)/flow/openroad.sh
 
 .PHONY: all synth floorplan place cts grt route finish check-floorplan check-layout test-check-floorplan test-flow-checks ci power-sources \
 	picture FORCE
@@ -19,7 +21,7 @@ all: place
 
 # stage inputs
 # A stage runs again when the content of its inputs changes, not their dates.
-synth_inputs = flow/config.mk flow/arc_clock_gate.v flow/synth_checks.tcl flow/checks.tcl \
+synth_inputs = flow/openroad.sh flow/config.mk flow/arc_clock_gate.v flow/synth_checks.tcl flow/checks.tcl \
 	$(sort $(wildcard rtl/*.sv)) constraints/flow.sdc views/fe_phy.lef $(sort $(wildcard views/fe_phy_*.lib))
 floorplan_inputs = flow/floorplan.py flow/floorplan_outline.tcl flow/floorplan_objects.tcl flow/pdn.tcl flow/pdn_pins.tcl \
 	flow/scan_swap.tcl
