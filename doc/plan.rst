@@ -210,7 +210,7 @@ are stopped, as it does with the enable low, so no read path changes.
      - ``u_lookahead.g_pair[p].u_ram_gate``, one per pair on both macros' ``clk``
      - the pair's registered enable, which also drives ``ce_in``
    * - Histogram, 8 register files
-     - ``u_hist.g_lane[l].u_bankb_read_gate`` on ``rclk`` and ``u_hist.g_lane[l].u_bankb_write_gate`` on ``wclk``
+     - ``u_hist.g_lane[l].u_bank0_read_gate``, ``u_bank0_write_gate``, ``u_bank1_read_gate`` and ``u_bank1_write_gate``, one on each ``rclk`` and ``wclk``
      - that port's read or write enable
    * - Coefficients
      - ``u_coef.u_ram_gate`` on ``clk``

@@ -312,6 +312,12 @@ Not covered
   admit is then still being decoded, which ignores the acknowledgement, and the banks that it would read are cleared,
   so no port shows it. The ``reset_sweep`` run reads the histogram first after a reset in mid-traffic and in
   mid-readout, and the mutants check lists this change as a survivor.
+* Whether an SRAM clock gate stops its macro's clock while the macro is idle. A gate held open gives the same values
+  at every port, since the macro's own enable still decides each access, so the bench cannot see it, and the mutants
+  check lists a read gate of the histogram held open (survivor 93) as a survivor. Sign-off's power report shows the
+  gates at work, as each gated SRAM's power falls with its share of open cycles. A test that counts the edges at each
+  macro clock pin against its enable would catch the mutant; the bench is locked for release 1.3, so the survivor
+  stands in ``signoff/pending``.
 * Threshold and ``RANGE_EN`` writes while words near a threshold are in flight. The tests write them with the signal
   far from both settings.
 * The scan chains themselves, and four-state behaviour. Verilator is a two-state simulator. The project's own scan
