@@ -4,7 +4,8 @@ Runs
 Each run of the flow that decided something, in order. Slack is at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup
 uncertainty. Before the clock tree, clocks are ideal and wires are estimated from placement, so those figures are
 estimates. Hold is at FF with 8 ps of uncertainty. Overflow is global placement's estimate of overflowed routing tiles
-until global routing has run. Area is the standard-cell area without taps and macros.
+until global routing has run. Area is the standard-cell area without taps and macros. Run records name the processor of the
+machine that built a layout from release 1.3 on; the earlier ones did not record it.
 
 .. list-table::
    :header-rows: 1

@@ -271,6 +271,11 @@ database as the stage does and ran pin access alone at one thread: all four wrot
 a ThreadSanitizer data race inside the pin access's preparation (``FlexPA::initAllAccessPoints``), which fits: the
 step that reads the machine is pin access on several threads, whose outcome depends on how the threads interleave.
 
+A later note: one thread does not settle it. From the same clock-tree database, runs of the global route stage at one
+thread of pin access took the other access point for ``_75804_`` in two runs of six with address randomisation on,
+and which one a run takes follows the process's addresses and environment (run record *A rebuild on another
+processor*). The runs of this record all happened to take the first.
+
 ``flow/pin_access.tcl`` now runs pin access at one thread in the global route stage, in detailed routing and in the
 ECO. ``pin_access`` is wrapped to run at one thread, and ``detailed_route`` to run ``pin_access`` first and then route
 with ``-no_pin_access`` on those access points. Every other step keeps ``NUM_CORES``. Each pin access takes about

@@ -7,6 +7,8 @@ sign-off's figures from that layout. The block is not signed off.
 Runs
 ----
 
+The processor of the machine that ran these builds was not recorded when they ran.
+
 A clean clone of commit 98052fc ran ``make signoff NUM_CORES=8``. Its build folder began as a copy of the closing run's
 flow results, so every stage of the flow and the ECO was found up to date by the content of its inputs and was not run
 again. The views were built afresh from the ECO's database, and sign-off, the project's own checks and the views'

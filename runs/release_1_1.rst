@@ -8,6 +8,8 @@ the limits' zero SRAM power adder, and those two rows stand in ``signoff/pending
 Runs
 ----
 
+The processor of the machine that ran these builds was not recorded when they ran.
+
 A clean clone of commit ac27d46 ran ``make signoff NUM_CORES=8`` with an empty build folder, so every stage ran from
 the committed files: synthesis, the flow to GDS, the ECO, the views, sign-off, the project's own checks and the views'
 checks. It took 8,438 s. Its ECO netlist, parasitics and DEF are the same files as those of eco-8, which the working

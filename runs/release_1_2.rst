@@ -5,6 +5,15 @@ Release 1.2 is commit 3aa13c7, and the block is signed off on it. It holds the f
 (commit 1598899), the ECO and the views of run close-5 with eco-8, which that flow rebuilt file for file, and the
 record of sign-off's figures from that layout, power and the static drop included.
 
+A later note: a rebuild of this layout is not assured. A clean clone of 89940be, whose flow equals 1598899's, built
+on a second machine (AMD EPYC, family 25 model 17, with AVX-512, 15 processors) wrote other guides in global routing,
+and its layout differed: setup +21.1 ps at SS against +23.8, hold +1.0 ps at FF against +2.2, clock slew 43.5 ps at TT
+against 44.6, 55,735 placed cells against 55,737, and ``rebuilt`` failed there. This machine (AMD EPYC, family 25
+model 1, no AVX-512, 15 processors) then wrote the second machine's guides too, in two of six runs with address
+randomisation on, so the outcome follows the process's addresses, not the processor (run record *A rebuild on another
+processor*). The committed views are those of the release run's own build. The processor of the machine that ran the
+builds below was not recorded when they ran.
+
 Runs
 ----
 
@@ -99,5 +108,5 @@ Open
 Nothing stands in ``signoff/pending``. What sign-off does not judge stays open in the README: the PHY's views rest on
 assumptions that the mixed-signal team has to confirm, among them the 12 mA that the drop analysis draws from
 ``VDDA``; the SRAMs' views draw more than the specification's 4 mA each; the repeatability rests on two builds, three
-runs of the global route stage and four runs of pin access; one control mutant survives and looks equivalent at the
-ports.
+runs of the global route stage and four runs of pin access, and a later build elsewhere did not repeat the layout (see
+the note above); one control mutant survives and looks equivalent at the ports.
