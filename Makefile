@@ -135,6 +135,20 @@ picture: finish
 	$(OPENROAD) -python -exit -no_init -no_splash flow/picture.py $(RESULTS)/6_final.odb $(REPORTS)/6_final.png
 
 # the test command, which CI runs
+# report of the SRAM clock gates on the ECO's layout with sign-off's parasitics, one corner a session: clock slew at the
+# SRAM pins at TT, the gates' enable setup at SS and hold at FF
+.PHONY: report-sram-gates
+SRAM_GATE_REPORTS = build/reports/sram_gates
+report-sram-gates:
+	@mkdir -p $(SRAM_GATE_REPORTS)
+	@for corner in tt ss ff; do \
+		case $$corner in tt) libs='$(views_libs_tt)'; spef=TT;; ss) libs='$(views_libs_ss)'; spef=SS;; ff) libs='$(views_libs_ff)'; spef=FF;; esac; \
+		ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(OWN_SPEF_DIR)/$$spef.spef CORNER=$$corner LIBS="$$libs" \
+			$(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/sram_gate_timing.tcl > $(SRAM_GATE_REPORTS)/$$corner.log 2>&1 || \
+			{ tail -5 $(SRAM_GATE_REPORTS)/$$corner.log; exit 1; }; \
+		grep -c " under " $(SRAM_GATE_REPORTS)/$$corner.log | sed "s/^/$$corner: SRAM clock pins reported: /"; \
+	done
+
 .PHONY: test signoff
 test:
 	bash scripts/run_tests.sh
