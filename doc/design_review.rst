@@ -109,3 +109,47 @@ that covers each case.
        flop.
      - ``make own-shift-timing`` on close-5 with eco-8 found every scan flop clocked, setup met, and hold at +21.8 ps
        (SS) and +2.2 ps (FF), the same worst paths that sign-off reports.
+
+Review of the SRAM clock gating plan
+------------------------------------
+
+The plan's section on SRAM clock gating was reviewed against the released RTL and flow before the change. The
+enables held up: each gate's enable is the macro's own enable in the same cycle, from flops of the cycle before. Three
+findings were fixed in the plan, the flow or the limits, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1. The clock tree hooks undo the gates
+     - The pre-tree hook takes every SRAM clock pin off its net, here the gate's output, and the post-tree hook hangs
+       it on a free-running branch, so the SRAMs run ungated; the levelling of gates stops on a gate without flops.
+     - high
+     - The hooks take each SRAM gate off the clock net with its pins, hang each pin through its buffer where it would
+       hang ungated, then move the buffers onto the gate and hang the gate at the tap nearest the ungated arrival; the
+       levelling skips gates without flops.
+     - The tree log of run gate-3 (``FLW-0792``) lists all 26 SRAM clock pins, each under a buffer of its own gate,
+       and the hook stops (``FLW-0794``) on a pin that is not. Sign-off's power of gate-3 with eco-9 gives each
+       readout bank 2.63 or 3.46 mW (bank 0 or bank 1) against 6.18 mW ungated (run record *SRAM clock gating*).
+   * - P2. One ICGx1 cannot drive an SRAM clock pin
+     - A pair gate drives two 25 fF pins, over the cell's 46 fF limit, and a single pin gives about 220 ps of slew at
+       TT, while ``ICG*`` is barred from repair.
+     - high
+     - Each gate drives one clock buffer per macro clock pin, as each SRAM pin had before, and its enable is timed
+       against the gate's earlier edge.
+     - ``scripts/sram_gate_timing.tcl`` on gate-3 with eco-9 and sign-off's parasitics: slew at the 26 SRAM clock pins
+       48.9 to 50.4 ps at TT, enable setup +150.1 ps or more at SS and hold +104.3 ps or more at FF; sign-off's clock slew and setup
+       passed (run record *SRAM clock gating*).
+   * - P3. The power goal could be met by choosing the window
+     - A ``from_ns`` and ``to_ns`` that cover bring-up, where the gated SRAMs idle, meet 70 mW whatever the design
+       does.
+     - medium
+     - The limits fix the analysis on the whole workload run from its first cycle, and the testbench is locked; the
+       project's configuration sets no window.
+     - Sign-off's power on gate-3 with eco-9: "activity is counted from 0 to 31705.6 ns of the run's 31705.6",
+       on ``test=workload,seed=1``.

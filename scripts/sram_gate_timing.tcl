@@ -16,6 +16,15 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 source constraints/func.sdc
 
+proc sta_pin {iterm} {
+  set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    puts "ERROR: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    exit 1
+  }
+  return $pin
+}
+
 set block [ord::get_db_block]
 set masters {fakeram_256x64 fakeregfile_64x64 fakeram7_64x256}
 set rows 0
@@ -33,8 +42,8 @@ foreach inst [$block getInsts] {
       puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] is not under a clock gate"
       exit 1
     }
-    set pin [sta::db_to_sta_pin $iterm]
-    set enable [sta::db_to_sta_pin [$gate findITerm ENA]]
+    set pin [sta_pin $iterm]
+    set enable [sta_pin [$gate findITerm ENA]]
     switch $::env(CORNER) {
       tt {
         set figure [format "slew %.1f ps, arrival %.1f ps" [get_property $pin slew_max] [get_property $pin arrival_max_rise]]

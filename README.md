@@ -7,41 +7,44 @@ six-tap, range-dependent FIR equalizer, so that sweeps and FFT captures stay con
 is flat in ASAP7 at 1.125 GHz (889 ps), about 48,000 cells with 18 SRAMs, and holds the PHY as a black box whose views
 are the project's own.
 
-![Routed layout, run close-5 with eco-8](runs/pictures/eco-8.png)
+![Routed layout, run gate-3 with eco-9](runs/pictures/eco-9.png)
 
-Routed layout of run close-5 after its timing ECO (eco-8): SRAMs in orange with their pin edge dark, the PHY in green
+Routed layout of run gate-3 after its timing ECO (eco-9): SRAMs in orange with their pin edge dark, the PHY in green
 with its keep-out hatched, signal wiring by layer and the clock tree on top, ports in blue.
 
-**The block is signed off.** `signoff run --release` on a clean clone at commit 3aa13c7 (release 1.2) gave SIGNOFF
-PASS with 30 checks passed, on the layout of run close-5 with eco-8, which the clone had rebuilt from an empty build
-folder, file for file: setup and hold in both modes at SS, TT and FF, the clock slew, the port registers' skew, power
-and the static drop, the grid, routing, DRC, LVS, gate-level simulation, equivalence, coverage, mutants, the committed
-views against the rebuilt ones and the locked limits. `signoff/pending` is empty, and every project check passes. The
-RTL is frozen at commit 9ebab7f, with the outline below (`doc/plan.rst`, RTL freeze).
+**Release 1.3 gates the SRAM clocks.** Every SRAM clock pin has a clock gate enabled exactly when the macro is
+accessed, and the block's own power on the workload fell from 112.2 to 62.0 mW, against the goal of 70 mW. The layout
+is run gate-3 with its ECO eco-9, built by a clean clone of commit de5c371 from an empty build folder. Its `make
+signoff` failed only `rebuilt` (the committed views were release 1.2's) and `record` (the new figure
+`block_power_mw`); every other sign-off check and every project check passed. The release run's verdict is in the
+run record *Release 1.3* and below under Releases. `signoff/pending` holds one row of the project's own, the surviving
+gating mutant, which sign-off does not fail. The RTL was frozen at commit 9ebab7f and changed after the freeze for the
+SRAM clock gates alone (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
-Figures are sign-off's, from the whole run on close-5 with eco-8, unless the row says otherwise; the release 1.2 build
-rebuilt that layout and read the same figures. Paths through the SRAMs and the PHY rest on typical-only or
-hand-written views and are estimates.
+Figures are sign-off's, from the `make signoff` run of the release 1.3 build on gate-3 with eco-9 (commit de5c371),
+unless the row says otherwise; release 1.2's figure, on close-5 with eco-8, follows in brackets. Paths through the
+SRAMs and the PHY rest on typical-only or hand-written views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 889 ps at SS 0.63 V 100 C, 5% OCV | setup +23.8 ps (func at 889 ps, shift at 10 ns) | close-5 with eco-8, 933f899 |
-| Hold | at SS, TT and FF | met in both modes, +2.2 ps at FF; the PHY's command pins +30.8 ps at FF | close-5 with eco-8, 933f899 |
-| Port registers | within 44.45 ps of the mean clock arrival | 24.6 ps at SS, 16.7 ps at TT, 19.0 ps at FF | close-5 with eco-8, 933f899 |
-| Clock slew | at most 60 ps at TT | 44.6 ps at a register | close-5 with eco-8, 933f899 |
-| Throughput | 4 samples per cycle | 4.0 | close-5 with eco-8, 933f899 |
-| Ranging latency | at most 6 cycles | 6 | close-5 with eco-8, 933f899 |
-| Size | about 48,000 cells | 47,849 logic cells synthesized, 55,737 placed (without fill and taps) | close-5 with eco-8, 933f899 |
-| Outline | about 2:1 from 52%, at most 33,360 um2 | 253.152 x 131.760 um (1.92:1), 33,355.3 um2, 52.0% at the floorplan, 55.4% routed | close-5 with eco-8, 933f899 |
-| SLVT share | at most 28% of cells | 8.0% of 55,737 cells (`make own-layout`) | close-5 with eco-8, 933f899 |
-| Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | close-5 with eco-8, 933f899 |
-| Static IR drop | 2.5% per rail, with 4 mA per SRAM and 12 mA for the PHY | VDD 1.43%, VSS 1.87%, VDDA 2.11% (12 mA assumed on VDDA too), each worst at a PHY pin | close-5 with eco-8, release 1.2 build at 1598899 and release run at 3aa13c7 |
-| Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7 (601 um on M7), no wire on a reserved track | close-5 with eco-8, 933f899 |
-| Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | close-5 with eco-8, 933f899 |
-| Power | reported | 120.6 mW at TT on the workload: 18 SRAMs 81.1 mW (4.5 to 8.8 mA each by their views), the PHY's 8.4 mW, clock 8.6 mW, other logic 22.5 mW | close-5 with eco-8, release 1.2 build at 1598899 and release run at 3aa13c7 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches; mutants 100% caught, control 95% | close-5 with eco-8, 933f899 |
+| Clock | 889 ps at SS 0.63 V 100 C, 5% OCV | setup +22.6 ps (+23.8), func at 889 ps; shift at 10 ns +4,599 ps | gate-3 with eco-9, de5c371 |
+| Hold | at SS, TT and FF | met in both modes: +27.0 ps at SS, +15.1 ps at TT, +9.6 ps at FF (+2.2) | gate-3 with eco-9, de5c371 |
+| Port registers | within 44.45 ps of the mean clock arrival | 22.4 ps at SS, 15.3 ps at TT, 12.9 ps at FF (24.6, 16.7, 19.0) | gate-3 with eco-9, de5c371 |
+| Clock slew | at most 60 ps at TT | 39.3 ps at a register (44.6); SRAM clock pins in the run record *SRAM clock gating* | gate-3 with eco-9, de5c371 |
+| Throughput | 4 samples per cycle | 4.0 | gate-3 with eco-9, de5c371 |
+| Ranging latency | at most 6 cycles | 6 | gate-3 with eco-9, de5c371 |
+| Size | about 48,000 cells | 47,705 cells by sign-off's count (buffers and ties aside), 55,305 placed without fill and taps (55,737) | gate-3 with eco-9, de5c371 |
+| Outline | about 2:1 from 52%, at most 33,360 um2 | 257.040 x 129.600 um (1.98:1), 33,312 um2, 55.4% routed (253.152 x 131.760 um, 33,355.3 um2); the outline moved, see Open items | gate-3 with eco-9, de5c371 |
+| SLVT share | at most 28% of cells | 5.4% of 55,305 cells (`make own-layout`) (8.0%) | gate-3 with eco-9, de5c371 |
+| Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | gate-3 with eco-9, de5c371 |
+| Static IR drop | 2.5% per rail, with 4 mA per SRAM and 12 mA for the PHY | VDD 1.52%, VSS 1.84%, VDDA 1.95% (12 mA assumed on VDDA too), each worst at a PHY pin, with the feed points of release 1.2's floorplan; the release run's figures, with this floorplan's, are in the run record *Release 1.3* | gate-3 with eco-9, de5c371 |
+| Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7, no wire or via within 0.048 um of a reserved track | gate-3 with eco-9, de5c371 |
+| Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | gate-3 with eco-9, de5c371 |
+| Block power | at most 70 mW on the workload (`power_mw` less the adders) | 62.0 mW (112.2 on release 1.2's layout with the same limits) | gate-3 with eco-9, de5c371 |
+| Power | reported | `power_mw` 120.8 mW at TT on the whole workload run, which includes 58.8 mW of the specification's adders (2.8 mW for each SRAM, 8.4 mW for the PHY): the 18 SRAMs by their views 31.6 mW (81.1), clock 8.5 mW, other logic 21.9 mW | gate-3 with eco-9, de5c371 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches; mutants 100% caught, control 90% (95%) | gate-3 with eco-9, de5c371 |
 
 ## Tools
 
@@ -58,6 +61,7 @@ Verilog, KLayout and Python 3 with pytest.
 | `make views` | the hand-off views from the ECO's database into `build/views` (`doc/handoff.rst`), with the abstract's check and the timing models' arcs against the flat layout; `make views-commit` copies the abstract and the timing models into `views/` |
 | `make own-checks`, `make own-checks-faults` | the project's own checks of what sign-off does not measure (scan shift, four-state simulation, layout targets, shift timing with `scan_en` free), the report of the largest supply currents over the PHY from sign-off's drop analysis, and each of them failing on planted faults |
 | `make eco` | the timing ECO on the routed database, into the `eco` variant, which sign-off and the views read: clock pins over 57 ps at TT get a leaf of their own, then setup and hold repair |
+| `make report-sram-gates` | a report of the SRAM clock gates on the ECO's layout with sign-off's parasitics: the clock slew at each SRAM clock pin at TT, and each gate's enable setup at SS and hold at FF, into `build/reports/sram_gates` |
 | `make power-sources` | the feed points of the drop analysis, from the floorplan's M9 stripes |
 | `make signoff` | the whole flow, the ECO and the views, then `signoff run signoff/anchovy_arc.toml`, the project's own checks and the views' checks |
 
@@ -71,6 +75,11 @@ and the assumptions for the mixed-signal team to confirm, `doc/handoff.rst` the 
 the run table and the records of the runs.
 
 ## Releases
+
+Release 1.3 gates the SRAM clocks (run record *SRAM clock gating*), with the layout of run gate-3 with eco-9. A clean
+clone of commit de5c371 ran `make signoff` from an empty build folder in {MAKE_SECS} s on 15 processors (AMD EPYC,
+family 25 model 1, no AVX-512); its sign-off failed only `rebuilt` and `record`, and every project check passed.
+{RELEASE_SENTENCE} (run record *Release 1.3*).
 
 Release 1.2 is commit 3aa13c7, with the layout of run close-5 with eco-8, rebuilt by the flow with pin access at one
 thread (commit 1598899). A clean clone of 1598899 ran `make signoff` from an empty build folder in 10,187 s on 15
@@ -90,15 +99,21 @@ skew and the power and drop analysis (run record *Release 1.0*).
 
 ## Open items
 
-- Repeatability: OpenROAD's pin access gave the pins of one cell two different access points in seven runs at eight
-  threads, and the layout followed. The flow now runs pin access at one thread (`flow/pin_access.tcl`). Four runs of
-  pin access alone, three runs of the global route stage, a third of detailed routing and two whole builds of 1598899
-  agreed; more runs would be needed to show that nothing else varies (run record *Power, drop and a repeatable
-  build*).
-- The drop at the PHY assumes its 12 mA on `VDDA` too, which the specification does not give, and the SRAMs' views
-  draw 4.5 to 8.8 mA each against the specification's 4 mA (`doc/integration.rst`, *Power*).
-- The ranging controller is placed beside the detector, not in the slot west of the PHY's keep-out that the plan
-  gives it. Timing holds, and the last stage runs 55 to 109 um from each command flop to its pin (close-5 with eco-8,
-  run record *Clock slew and the models' insertion*).
+- Repeatability: a rebuild of a commit can give another layout. One pin's access point in OpenROAD's pin access
+  follows the process's addresses and environment: from one clock-tree database of release 1.2, two runs of six with
+  address randomisation on took the other access point, and a build of 89940be on a second machine (AMD EPYC, family
+  25 model 17, with AVX-512) took it and differed by 2.7 ps of setup at SS, 1.2 ps of hold at FF, 1.1 ps of clock slew
+  and 2 placed cells, so `rebuilt` failed there. The flow runs OpenROAD with randomisation off (`flow/openroad.sh`),
+  which repeated the layout in one folder and environment only. The committed views are those of the release run's own
+  build (run record *A rebuild on another processor*).
+- The outline moved. The floorplan is sized from the synthesised cell area, which the gating RTL changed slightly, so
+  release 1.3's die is 257.040 x 129.600 um (33,312 um2) against release 1.2's 253.152 x 131.760 um, the SRAMs stand
+  2.16 um lower, the coefficient SRAM 3.9 um further east, and the grid and its feed points follow. The plan for the
+  gates asked for release 1.2's floorplan; holding the outline fixed needs a rebuild from the floorplan.
+- One control mutant in the gating survives (survivor 93): a histogram read gate held open, which the ports cannot
+  show. It stands in `signoff/pending` with the test that would catch it; the bench is locked for this release
+  (`doc/verification.rst`).
+- The drop at the PHY assumes its 12 mA on `VDDA` too, which the specification does not give
+  (`doc/integration.rst`, *Power*).
 - The PHY's views rest on assumptions that the mixed-signal team has to confirm (`doc/phy_views.rst`).
 - One mutant in the message unit's reset survives. It looks equivalent at the ports (`doc/verification.rst`).
