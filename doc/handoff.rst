@@ -106,12 +106,15 @@ ones just built.
 Runs
 ----
 
-The views in ``views/`` were built from the ECO's database of run close-5 with eco-8 (base flow at commit 084cc4f, ECO
-at 933f899, view script at d2740ea). ``make check-abstract`` passed the abstract, and sign-off's comparison of the
-committed copies with the built ones passed in the sign-off run of eco-8 (run record *Clock slew and the models'
-insertion*). The release 1.2 build, a clean clone of commit 1598899 with pin access at one thread, rebuilt the
-layout and the views from an empty build folder, and its abstract and three timing models equal the committed ones
-file for file (``rebuilt``, 4 of 4; run record *Release 1.2*).
+The views in ``views/`` were built from the ECO's database of run gate-3 with eco-9 (commit de5c371), by the release
+1.3 build, a clean clone that ran the whole flow from an empty build folder on a machine with 15 processors (AMD EPYC,
+family 25 model 1, no AVX-512). ``make check-abstract`` and ``make check-model-arcs`` passed on them in that build
+(run record *Release 1.3*). A rebuild is not assured to give the same files: one pin's access point in OpenROAD's pin
+access follows the process's addresses and environment, and a build of release 1.2's flow on a second machine (AMD
+EPYC, family 25 model 17, with AVX-512) gave a layout whose models differed from the committed ones in 171 to 178
+entries (setup 2.7 ps lower at SS, hold 1.2 ps lower at FF, the ``clk`` pin's capacitance 13.15 fF against 14.48 fF),
+so ``rebuilt`` failed there. The committed views are those of the release run's own build (run record *A rebuild on
+another processor*).
 
 ``write_timing_model`` ranks the clock's sinks by their whole latency, the PHY's 120 ps behind its clock pin included,
 but writes only the tree's delay to the sink that it picked. Where the PHY is the latest sink (TT and FF), the greatest
@@ -124,7 +127,7 @@ and output delay on ``smp_data[0]`` and ``out_data[0]``, 11.52 fF on the output,
 two differ by more than 10 ps. ``make test-check-model-arcs`` shows that it rejects a model whose setup tables for
 ``smp_data[0]`` are doubled. The flat insertion is read with the same ``report_clock_latency`` command that writes the
 model's, so for the insertion the check shows that each model was written from its own corner and the layout's
-parasitics, not a second reading. On close-5 with eco-8:
+parasitics, not a second reading. On gate-3 with eco-9, in the release 1.3 build:
 
 .. list-table::
    :header-rows: 1
@@ -135,30 +138,31 @@ parasitics, not a second reading. On close-5 with eco-8:
      - TT
      - FF
    * - ``smp_data[0]`` setup slack
-     - 995.99, 995.99
-     - 941.81, 941.81
-     - 905.53, 905.53
+     - 967.02, 967.02
+     - 918.82, 918.82
+     - 887.77, 887.77
    * - ``smp_data[0]`` hold slack
      -
      -
-     - -77.34, -77.34
+     - -59.40, -59.40
    * - ``out_data[0]`` setup slack
-     - 160.40, 161.22
-     - 341.30, 342.09
-     - 445.91, 446.72
+     - 132.64, 133.05
+     - 324.51, 324.91
+     - 433.27, 433.69
    * - ``out_data[0]`` hold slack
      -
      -
-     - 397.42, 405.74
+     - 410.16, 419.14
    * - ``clk`` insertion, least
-     - 337.29, 337.29
-     - 241.54, 241.54
-     - 185.78, 185.78
+     - 318.67, 318.67
+     - 226.34, 226.34
+     - 172.92, 172.92
    * - ``clk`` insertion, greatest
-     - 446.89, 446.89
-     - 339.22, 339.22
-     - 290.97, 290.97
+     - 419.09, 419.09
+     - 318.00, 318.00
+     - 274.43, 274.43
 
-The greatest insertion is a register at SS and the PHY's internal clock at TT and FF. The output hold arc at FF is
-8.3 ps optimistic, because the model keeps one clock-to-output arc, the latest. The models rest on typical SRAM
+On close-5 with eco-8 the greatest insertion was a register at SS and the PHY's internal clock at TT and FF; which
+sink it is on gate-3 was not read. The output hold arc at FF is
+9.0 ps optimistic, because the model keeps one clock-to-output arc, the latest. The models rest on typical SRAM
 figures, so their SS and FF figures are estimates.

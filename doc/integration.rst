@@ -336,7 +336,7 @@ Power
    * - ``VDD``
      - Digital supply
      - 0.63, 0.70, 0.77 V
-     - 23 M9 straps, 16 M5 pins on the south edge
+     - 24 M9 straps, 16 M5 pins on the south edge
    * - ``VSS``
      - Ground
      - 0 V
@@ -358,30 +358,30 @@ Power
      - Extent, y
      - Source
    * - ``VDD``
-     - 23
+     - 24
      - 3.2 um
      - 4.280 um
      - 10.8 um
-     - 1.071 to 130.689 um, the three centred over the PHY (x 133.88, 144.68, 155.48) to 114.560 um
-     - Floorplan of run close-5 with eco-8
+     - 1.071 to 128.529 um, the three centred over the PHY (x 133.88, 144.68, 155.48) to 112.400 um
+     - Floorplan of run gate-3 with eco-9
    * - ``VSS``
      - 23
      - 3.2 um
      - 9.680 um
      - 10.8 um
-     - 1.071 to 130.689 um, the three centred over the PHY (x 128.48, 139.28, 150.08) to 114.560 um
-     - Floorplan of run close-5 with eco-8
+     - 1.071 to 128.529 um, the three centred over the PHY (x 128.48, 139.28, 150.08) to 112.400 um
+     - Floorplan of run gate-3 with eco-9
    * - ``VDDA``
      - 4
      - 1.6 um
      - 128.112 um
      - 8.0 um
-     - 122.876 to 131.760 um
-     - Floorplan of run close-5 with eco-8
+     - 120.716 to 129.600 um
+     - Floorplan of run gate-3 with eco-9
 
 A ``VDD`` strap and the ``VSS`` strap east of it are 5.4 um apart, centre to centre. The chip's grid joins every ``VDD``
-and ``VSS`` strap along its length. The block's drop figures assume a feed at least every 21.6 um along each strap
-(135 points per net) and ``VDDA`` fed at the middle of each of its straps. A sparser join raises the drop inside the
+and ``VSS`` strap along its length. The block's drop figures assume a feed at least every 25.5 um along each strap
+(120 points on ``VDD`` and 115 on ``VSS``) and ``VDDA`` fed at the middle of each of its straps. A sparser join raises the drop inside the
 block above the figures below. The 16 M5 pins of each net at the south edge (x 56.400 to 72.912 um) are the ends of the
 block's own M5 straps. The chip need not join them, and its routes to the south-edge pins keep clear of them.
 
@@ -398,12 +398,12 @@ levels add, so the chip's grid up to the block's pins may take only what the blo
      - Left for the chip
      - Source
    * - ``VDD``
-     - 1.43% (10.0 mV)
-     - 1.07% (7.5 mV)
-     - Sign-off of the release 1.2 build, on close-5 with eco-8
+     - 1.49% (10.4 mV)
+     - 1.01% (7.1 mV)
+     - Sign-off of the release 1.3 build (``--record``), on gate-3 with eco-9
    * - ``VSS``
-     - 1.87% (13.1 mV)
-     - 0.63% (4.4 mV)
+     - 1.85% (13.0 mV)
+     - 0.65% (4.5 mV)
      - As for ``VDD``
    * - ``VDDA``
      - 2.11% (14.8 mV)
@@ -411,12 +411,12 @@ levels add, so the chip's grid up to the block's pins may take only what the blo
      - As for ``VDD``
 
 Sign-off computes the drop at TT (0.70 V) with the feed points above, from the power of each instance on the
-testbench's sustained workload, simulated on the routed netlist: 120.6 mW in all, of which the 18 SRAMs draw 81.1 mW
-by their Liberty views and the PHY 8.4 mW (12 mA at 0.70 V) by the limits, since its views carry no power. Each SRAM's
-views draw 4.5 mA, or 8.8 mA for the register files with two clock pins, above the specification's 4 mA, so the
-figures are conservative on that count. Each rail is worst at the PHY's own supply pins, where its 12 mA enters the
+testbench's whole workload run, simulated on the routed netlist: 120.8 mW in all. Of that, the block's own power is
+62.0 mW, of which the 18 SRAMs draw 31.6 mW by their Liberty views with their clocks gated; the specification's adders
+make up the rest: 2.8 mW (4 mA at 0.70 V) on every SRAM on top of its views, so that the drop is judged at no less than
+the specification's 4 mA per SRAM, and 8.4 mW (12 mA) for the PHY, whose views carry no power. Each rail is worst at the PHY's own supply pins, where its 12 mA enters the
 grid. Sign-off draws the PHY's 12 mA from ``VDDA`` as well, so the ``VDDA`` row assumes 12 mA on the analog supply,
-which the specification does not give (run record *Power, drop and a repeatable build*).
+which the specification does not give (run records *Power, drop and a repeatable build* and *SRAM clock gating*).
 
 Analog supply
 ~~~~~~~~~~~~~

@@ -251,6 +251,11 @@ with the PHY's 8.4 mW (*Anchovy-ARC chip integration*, section *Power*). Every r
 pins. The ``VDDA`` figure rests on 12 mA drawn from the analog supply, which is the digital side's figure: the analog
 current is not given anywhere. The block alone would take the whole 2.5% on ``VDDA`` at about 14 mA.
 
+Release 1.3 (run gate-3 with eco-9) moved the outline: the PHY stands 2.16 um lower, at y 113.400 to 129.600 um, with
+its ``VDDA`` straps from y 120.716 um to the north edge. The geometry and figures above are close-5's; release 1.3's
+drop, again worst at the PHY's pins, is in the run record *Release 1.3* and in *Anchovy-ARC chip integration*, section
+*Power*. The bars and straps over the PHY were not measured again on gate-3.
+
 Before the M8 straps crossed the PHY, its current left through M7 alone, and the drop analysis of run drt-3, fed along
 the M9 pins, read 4.3% on ``VDD`` and 5.3% on ``VSS`` at the PHY.
 

@@ -273,4 +273,43 @@ machine that built a layout from release 1.3 on; the earlier ones did not record
      - 0 router, 0 DRC
      - 55,737 cells, 7,605 um2
 
-The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3), *Closing the sign-off misses* (close-1 to eco-5), *Release 1.0*, *Port registers and the grid* (close-4a to eco-7), *Clock slew and the models' insertion* (eco-8), *Release 1.1*, *Power, drop and a repeatable build* (the same layout, rebuilt with pin access at one thread) and *Release 1.2*.
+   * - gate-1
+     - 34649a6
+     - global routing, stopped in its repair (RSZ-3006)
+     - +0.3 (tree)
+     - 0 (tree)
+     - +7.7 (tree)
+     - n/a
+     - n/a
+     - 54,667 logic cells, 7,529 um2 (tree)
+   * - gate-2
+     - cbccaf6, from gate-1's tree
+     - global routing
+     - +20.1 (global route)
+     - 0 (global route)
+     - +9.6 (global route)
+     - 0
+     - n/a
+     - 54,722 logic cells, 7,535 um2
+   * - gate-3
+     - de5c371
+     - GDS
+     - +22.6 (ECO's reading)
+     - 0 (ECO's reading)
+     - +2.8 (ECO's reading)
+     - 0
+     - 0 router
+     - 54,722 logic cells, 7,535 um2
+   * - eco-9
+     - de5c371, on gate-3
+     - GDS, whole sign-off
+     - +22.6
+     - 0
+     - +9.6
+     - 0
+     - 0 router, 0 DRC
+     - 55,305 cells, 7,561 um2
+
+The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3), *Closing the sign-off misses* (close-1 to eco-5), *Release 1.0*, *Port registers and the grid* (close-4a to eco-7), *Clock slew and the models' insertion* (eco-8), *Release 1.1*, *Power, drop and a repeatable build* (the same layout, rebuilt with pin access at one thread), *Release 1.2*, *A
+rebuild on another processor* (runs of the global route stage alone), *SRAM clock gating* (gate-1 to eco-9) and
+*Release 1.3*.

@@ -342,7 +342,9 @@ Drop
 Both columns carry the adders, 2.8 mW on every SRAM, so the drop is judged at no less than the specification's 4 mA
 per SRAM. Each rail is still worst at a pin of the PHY, where its 12 mA enters. The after column used the feed points
 of release 1.2's floorplan (``signoff/power_sources.toml`` at de5c371); the floorplan had moved (below), and the release
-run's drop, with the feed points written again from gate-3's floorplan, is in the run record *Release 1.3*.
+run's ``--record`` run at 7efd673, with the feed points written again from gate-3's floorplan (120 on ``VDD``, 115 on
+``VSS``, 4 on ``VDDA``), read ``VDD`` 1.492% (10.4 mV), ``VSS`` 1.854% (13.0 mV) and ``VDDA`` 2.114% (14.8 mV), each
+again at a pin of ``u_phy``.
 
 SRAM clock pins and the gates' enables
 --------------------------------------
@@ -423,7 +425,7 @@ outline from the synthesised cell area, and the gating RTL changed that area sli
 3.9 um further east, and the grid with them. The outline goal and every target hold on it, but the floorplan is not
 release 1.2's. Holding it needs the floorplan script to take the frozen outline, and a rebuild from the floorplan on,
 which this release did not run. The feed points of the drop analysis were written again from gate-3's floorplan
-(``make power-sources``: 115 points on each of ``VDD`` and ``VSS``, 4 on ``VDDA``) for the release run.
+(``make power-sources``: 120 points on ``VDD``, 115 on ``VSS`` and 4 on ``VDDA``) for the release run.
 
 Function
 --------

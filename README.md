@@ -16,8 +16,8 @@ with its keep-out hatched, signal wiring by layer and the clock tree on top, por
 accessed, and the block's own power on the workload fell from 112.2 to 62.0 mW, against the goal of 70 mW. The layout
 is run gate-3 with its ECO eco-9, built by a clean clone of commit de5c371 from an empty build folder. Its `make
 signoff` failed only `rebuilt` (the committed views were release 1.2's) and `record` (the new figure
-`block_power_mw`); every other sign-off check and every project check passed. The release run's verdict is in the
-run record *Release 1.3* and below under Releases. `signoff/pending` holds one row of the project's own, the surviving
+`block_power_mw`); every other sign-off check and every project check passed. `signoff run --record` on the same build gave SIGNOFF PASS (29 checks
+passed); the release run's verdict is below under Releases. `signoff/pending` holds one row of the project's own, the surviving
 gating mutant, which sign-off does not fail. The RTL was frozen at commit 9ebab7f and changed after the freeze for the
 SRAM clock gates alone (`doc/plan.rst`, RTL freeze).
 
@@ -39,7 +39,7 @@ SRAMs and the PHY rest on typical-only or hand-written views and are estimates.
 | Outline | about 2:1 from 52%, at most 33,360 um2 | 257.040 x 129.600 um (1.98:1), 33,312 um2, 55.4% routed (253.152 x 131.760 um, 33,355.3 um2); the outline moved, see Open items | gate-3 with eco-9, de5c371 |
 | SLVT share | at most 28% of cells | 5.4% of 55,305 cells (`make own-layout`) (8.0%) | gate-3 with eco-9, de5c371 |
 | Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | gate-3 with eco-9, de5c371 |
-| Static IR drop | 2.5% per rail, with 4 mA per SRAM and 12 mA for the PHY | VDD 1.52%, VSS 1.84%, VDDA 1.95% (12 mA assumed on VDDA too), each worst at a PHY pin, with the feed points of release 1.2's floorplan; the release run's figures, with this floorplan's, are in the run record *Release 1.3* | gate-3 with eco-9, de5c371 |
+| Static IR drop | 2.5% per rail, with 4 mA per SRAM and 12 mA for the PHY | VDD 1.49%, VSS 1.85%, VDDA 2.11% (12 mA assumed on VDDA too), each worst at a PHY pin, with 2.8 mW added to every SRAM (release 1.2: 1.43%, 1.87%, 2.11%) | gate-3 with eco-9, `signoff run --record` at 7efd673 |
 | Layers | M1 to M7 signals, every third M7 track free | signals on M2 to M7, no wire or via within 0.048 um of a reserved track | gate-3 with eco-9, de5c371 |
 | Routing and DRC | clean | 0 router markers, 0 DRC markers beyond a stock block's kinds | gate-3 with eco-9, de5c371 |
 | Block power | at most 70 mW on the workload (`power_mw` less the adders) | 62.0 mW (112.2 on release 1.2's layout with the same limits) | gate-3 with eco-9, de5c371 |
@@ -77,9 +77,11 @@ the run table and the records of the runs.
 ## Releases
 
 Release 1.3 gates the SRAM clocks (run record *SRAM clock gating*), with the layout of run gate-3 with eco-9. A clean
-clone of commit de5c371 ran `make signoff` from an empty build folder in {MAKE_SECS} s on 15 processors (AMD EPYC,
+clone of commit de5c371 ran `make signoff` from an empty build folder in 12,758 s on 15 processors (AMD EPYC,
 family 25 model 1, no AVX-512); its sign-off failed only `rebuilt` and `record`, and every project check passed.
-{RELEASE_SENTENCE} (run record *Release 1.3*).
+`signoff run --record` at 7efd673, with the committed views now the build's own, then gave SIGNOFF PASS
+with 29 checks passed and wrote `runs/signoff.csv`, which the release commit adds with documents (run record
+*Release 1.3*).
 
 Release 1.2 is commit 3aa13c7, with the layout of run close-5 with eco-8, rebuilt by the flow with pin access at one
 thread (commit 1598899). A clean clone of 1598899 ran `make signoff` from an empty build folder in 10,187 s on 15
