@@ -12,14 +12,16 @@ are the project's own.
 Routed layout of run gate-3 after its timing ECO (eco-9): SRAMs in orange with their pin edge dark, the PHY in green
 with its keep-out hatched, signal wiring by layer and the clock tree on top, ports in blue.
 
-**Release 1.3 gates the SRAM clocks.** Every SRAM clock pin has a clock gate enabled exactly when the macro is
-accessed, and the block's own power on the workload fell from 112.2 to 62.0 mW, against the goal of 70 mW. The layout
-is run gate-3 with its ECO eco-9, built by a clean clone of commit de5c371 from an empty build folder. Its `make
-signoff` failed only `rebuilt` (the committed views were release 1.2's) and `record` (the new figure
-`block_power_mw`); every other sign-off check and every project check passed. `signoff run --record` on the same build gave SIGNOFF PASS (29 checks
-passed); the release run's verdict is below under Releases. `signoff/pending` holds one row of the project's own, the surviving
-gating mutant, which sign-off does not fail. The RTL was frozen at commit 9ebab7f and changed after the freeze for the
-SRAM clock gates alone (`doc/plan.rst`, RTL freeze).
+**The block is signed off at release 1.3.** `signoff run --release` on a clean clone at commit 6f9fb77 (release 1.3)
+gave SIGNOFF PASS with 30 checks passed, on the layout of run gate-3 with eco-9, which that clone had built from an
+empty build folder at commit de5c371: setup and hold in both modes at SS, TT and FF, the clock slew, the port registers'
+skew, power, the block's power goal and the static drop, the grid, routing, DRC, LVS, gate-level simulation,
+equivalence, coverage, mutants, the committed views against the rebuilt ones and the locked limits. Release 1.3 gates
+every SRAM clock pin with a clock gate enabled exactly when the macro is accessed, and the block's own power on the
+workload fell from 112.2 to 62.0 mW, against the goal of 70 mW; `power_mw`, 120.8 mW, includes 58.8 mW of the
+specification's adders. `signoff/pending` holds one row of the project's own, the surviving gating mutant, which
+sign-off does not fail. The RTL was frozen at commit 9ebab7f and changed after the freeze for the SRAM clock gates
+alone (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -80,15 +82,15 @@ Release 1.3 gates the SRAM clocks (run record *SRAM clock gating*), with the lay
 clone of commit de5c371 ran `make signoff` from an empty build folder in 12,758 s on 15 processors (AMD EPYC,
 family 25 model 1, no AVX-512); its sign-off failed only `rebuilt` and `record`, and every project check passed.
 `signoff run --record` at 7efd673, with the committed views now the build's own, then gave SIGNOFF PASS
-with 29 checks passed and wrote `runs/signoff.csv`, which the release commit adds with documents (run record
+with 29 checks passed and wrote `runs/signoff.csv`, and `signoff run --release` at 6f9fb77, which adds that file and
+documents, gave SIGNOFF PASS with 30 checks passed. The block is signed off on that run and commit (run record
 *Release 1.3*).
 
-Release 1.2 is commit 3aa13c7, with the layout of run close-5 with eco-8, rebuilt by the flow with pin access at one
+Release 1.2 is commit 3aa13c7 (signed off then), with the layout of run close-5 with eco-8, rebuilt by the flow with pin access at one
 thread (commit 1598899). A clean clone of 1598899 ran `make signoff` from an empty build folder in 10,187 s on 15
 processors and came to the same layout file for file; its sign-off failed only `record`, for the new power figure, and
 every project check passed. `signoff run --record` then gave SIGNOFF PASS and wrote `runs/signoff.csv`, and
-`signoff run --release` at 3aa13c7 gave SIGNOFF PASS with 30 checks passed. The block is signed off on that run and
-commit (run record *Release 1.2*).
+`signoff run --release` at 3aa13c7 gave SIGNOFF PASS with 30 checks passed (run record *Release 1.2*).
 
 Release 1.1 is commit d3cc46b, with the layout of run close-5 with eco-8. From a clean clone with an empty build
 folder, `make signoff` ran at ac27d46 and rebuilt every stage to the same ECO layout, with SIGNOFF OPEN (27 checks
@@ -112,6 +114,10 @@ skew and the power and drop analysis (run record *Release 1.0*).
   release 1.3's die is 257.040 x 129.600 um (33,312 um2) against release 1.2's 253.152 x 131.760 um, the SRAMs stand
   2.16 um lower, the coefficient SRAM 3.9 um further east, and the grid and its feed points follow. The plan for the
   gates asked for release 1.2's floorplan; holding the outline fixed needs a rebuild from the floorplan.
+- The ranging controller is not held to the plan's slot west of the PHY's keep-out (x 73.7 to 117.7 um, north of the
+  look-ahead field). On gate-3 with eco-9 its 817 cells centre at (85.1, 95.8) um, nearer the slot than release 1.2's
+  (42.0, 54.1) um beside the detector, but spread from x 47 to 109 um and y 40 to 120 um (10th to 90th percentile).
+  Timing holds.
 - One control mutant in the gating survives (survivor 93): a histogram read gate held open, which the ports cannot
   show. It stands in `signoff/pending` with the test that would catch it; the bench is locked for this release
   (`doc/verification.rst`).
