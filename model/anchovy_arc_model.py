@@ -244,7 +244,7 @@ class Controller:
             return self.tag
         if window_end:
             self.quiet = self.quiet + 1 if quiet else 0
-            if self.quiet == self.release + 1:
+            if self.quiet >= self.release + 1:
                 self.quiet = 0
                 if self.range > 0:
                     self._start(cycle + RANGING_LATENCY, self.range - 1, "release")

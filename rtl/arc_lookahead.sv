@@ -24,6 +24,7 @@ module arc_lookahead (
     logic [11:0]  depth_now;
     logic [11:0]  fill;
     logic         restart_pending;
+    logic         restart_now;
     logic         eligible;
     logic         write_now;
     logic         write_late;
@@ -59,11 +60,12 @@ module arc_lookahead (
 
     assign entry = {in_known, in_tag, in_data};
 
-    // a write of D takes effect at the next accepted word
+    // a write of D takes effect at the next accepted word, also one in the cycle of the write pulse
     always_comb begin
-        depth_now = restart_pending ? lookahead_depth : depth;
+        restart_now = restart_pending | lookahead_write;
+        depth_now = restart_now ? lookahead_depth : depth;
         read_index = write_index - depth_now[10:0];
-        eligible = ~restart_pending & (fill == depth);
+        eligible = ~restart_now & (fill == depth);
     end
 
     // writes and reads alternate: with D even they fall on different words, with D odd the write waits one cycle
@@ -83,13 +85,12 @@ module arc_lookahead (
                 write_index <= write_index + 11'd1;
                 depth <= depth_now;
                 restart_pending <= 1'b0;
-                if (restart_pending) begin
+                if (restart_now) begin
                     fill <= 12'd1;
                 end else if (fill != depth) begin
                     fill <= fill + 12'd1;
                 end
-            end
-            if (lookahead_write) begin
+            end else if (lookahead_write) begin
                 restart_pending <= 1'b1;
             end
             write_late <= in_valid & write_index[0] & depth_now[0];
@@ -201,7 +202,7 @@ module arc_lookahead (
     always_ff @(posedge clk) begin
         from_ram1 <= ~read_index[0];
         eligible1 <= eligible;
-        restart1 <= restart_pending;
+        restart1 <= restart_now;
         read_pair1 <= read_index[2:1];
         from_ram2 <= from_ram1;
         eligible2 <= eligible1;

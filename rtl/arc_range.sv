@@ -48,6 +48,7 @@ module arc_range (
 
     logic        ending;
     logic        idle;
+    logic        window_counted;
     logic        attack;
     logic        quiet_full;
     logic        release_step;
@@ -101,7 +102,12 @@ module arc_range (
     assign ending = busy & (phase == DONE) & (first_seen | first_word);
     assign idle = ~busy | ending;
     assign attack = idle & range_enable & overload & (range_state != 6'd63);
-    assign quiet_full = window_done & window_was_quiet & (quiet_count == release_count);
+
+    // a window that ends as the first new word arrives holds only old-range words
+    assign window_counted = window_done & (~busy | (ending & first_seen));
+
+    // a count already past a lowered RELEASE completes at the next quiet window
+    assign quiet_full = window_counted & window_was_quiet & (quiet_count >= release_count);
     assign release_step = idle & range_enable & quiet_full & (range_state != 6'd0) & ~attack;
     assign change = attack | release_step;
 
@@ -131,7 +137,7 @@ module arc_range (
                 if (first_word) begin
                     first_seen <= 1'b1;
                 end
-                if (idle && window_done) begin
+                if (window_counted) begin
                     if (window_was_quiet && !quiet_full) begin
                         quiet_count <= quiet_count + 8'd1;
                     end else begin
