@@ -8,6 +8,11 @@ import odb
 
 STARTING_UTILIZATION = 0.52
 ASPECT_RATIO = 2.0
+
+# The outline was fixed at RTL freeze from that netlist's area at 52% utilization. Later netlists keep it, and the
+# outline that their own area would give is only reported.
+FROZEN_OUTLINE = (253.152, 131.760)
+
 KEEPOUT = 8.0
 CONTROLLER_SLOT = (44.0, 24.0)
 ROW_GAP = 4.32
@@ -152,8 +157,9 @@ buffer_channel, buffer_inputs = channel_width(
 
 # outline
 core_area = (cell_area + macro_area) / STARTING_UTILIZATION
-height = snap_up(math.sqrt(core_area / ASPECT_RATIO) + 2 * CORE_MARGIN, Y_GRID)
-width = snap_up(core_area / (height - 2 * CORE_MARGIN) + 2 * CORE_MARGIN, X_GRID)
+sized_height = snap_up(math.sqrt(core_area / ASPECT_RATIO) + 2 * CORE_MARGIN, Y_GRID)
+sized_width = snap_up(core_area / (sized_height - 2 * CORE_MARGIN) + 2 * CORE_MARGIN, X_GRID)
+width, height = FROZEN_OUTLINE
 core_width, core_height = width - 2 * CORE_MARGIN, height - 2 * CORE_MARGIN
 
 # histogram pairs, north-west, two columns of two
@@ -276,6 +282,7 @@ with open(out_dir / "floorplan.rpt", "w") as report:
         f"synthesized cell area     {cell_area:10.1f} um2 in {len(cells)} cells, {len(registers)} registers",
         f"macro area                {macro_area:10.1f} um2 in {len(macros)} macros",
         f"outline                   {width:.3f} x {height:.3f} um, core utilization {100 * (cell_area + macro_area) / (core_width * core_height):.1f}%",
+        f"outline at 52% of this    {sized_width:.3f} x {sized_height:.3f} um, not used",
         f"histogram channel         {hist_channel:.3f} um for {hist_inputs} live SRAM inputs",
         f"buffer channel            {buffer_channel:.3f} um for {buffer_inputs} live SRAM inputs",
         f"buffer field              {field_x:.3f} {field_y:.3f} to {field_east:.3f} {field_top:.3f} um",
