@@ -315,12 +315,15 @@ Reset
 and must be held low for at least 16 cycles with ``clk`` running, since every register and the PHY's reset are
 synchronous. The two instances may be reset together or apart.
 
-While ``rst_n`` is low, and until the internal reset ends at most 4 cycles after it is first sampled high, the block
-accepts no word on either port, and ``out_valid`` and ``msg_out_valid`` are 0. ``msg_in_ready`` then stays low for the
-64 cycles of the histogram clear. The PHY is held in reset, and the block commands range 0 to the front end as soon as
-its internal reset ends. Words that the sample transport sends in this time are dropped, since ``smp_*`` has no ready.
-These rules, the first request after reset and the coefficient SRAM, which reset does not clear, are specified in
-*Anchovy-ARC interface*, sections *Reset* and *Where requests meet*.
+After the edge that first samples ``rst_n`` low the block accepts no word, and from that edge ``msg_in_ready``,
+``msg_out_valid`` and ``out_valid`` are 0. These outputs come from registers, so a message word may still transfer in
+either direction at that edge itself, and the reset abandons the transaction in progress: a request gets no response,
+and a response stops where it stands. The message fabric of each instance must therefore be reset with the block, or
+drop its outstanding request and any partial response when it resets the block. ``msg_in_ready`` stays low after reset
+for the 64 cycles of the histogram clear. The PHY is held in reset, and the block commands range 0 to the front end when
+its reset ends. Words that the sample transport sends in this time are dropped, since ``smp_*`` has no ready. These
+rules with their cycle figures, the first request after reset and the coefficient SRAM, which reset does not clear, are
+specified in *Anchovy-ARC interface*, sections *Reset* and *Where requests meet*.
 
 Power
 -----

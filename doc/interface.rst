@@ -91,11 +91,13 @@ output port. ``msg_in_ready`` comes straight from a register, and ``msg_out_read
 Sample path
 -----------
 
-The block accepts a word at every edge where ``smp_valid`` is 1, outside reset. Each accepted word is tagged with the
-range in effect at the front end when it was taken (see `Tag switch`_), and is delayed in the look-ahead buffer by *D*
-accepted words. The buffer and the equalizer advance by one word for each accepted input word and never stall, so
-``out_valid`` repeats the pattern of ``smp_valid`` after a fixed latency. Word *w* leaves on ``out_data`` exactly
-``OUT_LATENCY`` cycles after word *w* + *D* is accepted, where ``OUT_LATENCY`` is a constant of the design, 10 cycles. With ``smp_valid`` held at 1, four samples leave per cycle.
+The block accepts a word at every edge where ``smp_valid`` is 1, outside reset (see `Reset`_). Each accepted word is
+tagged with the range in effect at the front end when it was taken (see `Tag switch`_), and is delayed in the look-ahead
+buffer by *D* accepted words. The buffer and the equalizer advance by one word for each accepted input word and never
+stall, so ``out_valid`` repeats the pattern of ``smp_valid`` after a fixed latency. Word *w* leaves on ``out_data``
+exactly ``OUT_LATENCY`` cycles after word *w* + *D* is accepted, where ``OUT_LATENCY`` is a constant of the design, 10
+cycles, so word *w* + *D* on ``smp_data`` in cycle *c* puts word *w* on ``out_data`` in cycle *c* + 11. With
+``smp_valid`` held at 1, four samples leave per cycle.
 
 A word is emitted only if both of these hold.
 
@@ -128,11 +130,12 @@ its magnitude is greater than ``THR_HIGH``, and over ``THR_LOW`` in the same way
 its lanes is.
 
 The detector counts accepted words in windows of ``WINDOW_LENGTH`` + 1 words. At the end of each window it copies the
-number of words over each threshold into ``OVER_COUNT`` and increments ``WINDOW_COUNT``. A window is quiet when none of
-its words was over ``THR_LOW``. The current window is discarded, without a copy, and a new one starts
+number of words over each threshold into ``OVER_COUNT`` and increments ``WINDOW_COUNT``. When the last word of a window
+is on ``smp_data`` in cycle *c*, both registers hold that window's figures from edge *c* + 3. A window is quiet when
+none of its words was over ``THR_LOW``. The current window is discarded, without a copy, and a new one starts
 
 * at reset,
-* at the first word accepted after a write to the ``WINDOW`` register takes effect, and
+* at a write to the ``WINDOW`` register, with the word given in `Where requests meet`_, and
 * at the first word that carries a new tag after a range change.
 
 Ranging controller
@@ -145,6 +148,9 @@ idle or busy. While idle and with ``RANGE_EN`` set, it starts a change in two ca
 * Release. When the number of consecutive quiet windows reaches ``RELEASE`` + 1, *R* becomes *R* - 1 and the count
   restarts. At *R* = 0 nothing happens and the count restarts.
 
+A ``WINDOW`` write keeps the quiet count. When the count already meets a lowered ``RELEASE``, the next quiet window
+completes the release.
+
 An attack takes precedence over a release in the same cycle. A change sends the command {*R*, attenuator step, IF gain
 step} of range-table entry *R* to the PHY with ``cmd_valid`` for one cycle. For an attack, the word over ``THR_HIGH`` that
 is on ``smp_data`` in cycle *c* has its command latched by the PHY at edge *c* + 6. This is the ranging latency of six
@@ -153,15 +159,20 @@ cycles. A release is latched at most eight cycles after the last word of the win
 The controller is busy from the command until all three of these hold.
 
 #. The settled handshake has finished. ``settled`` must first be seen low, within ``FALL_TIMEOUT`` cycles after the
-   latch edge, and then high, within ``RISE_TIMEOUT`` cycles after it was seen low. If either does not happen in time,
-   the handshake finishes with a timeout. A ``settled`` that is still high from the previous change does not count.
+   latch edge *L*, and then high, within ``RISE_TIMEOUT`` cycles after it was seen low. If either does not happen in
+   time, the handshake finishes with a timeout. A ``settled`` that is still high from the previous change does not
+   count. A handshake finishes at the edge that samples ``settled`` high, or at its deadline on a timeout, which is
+   edge *L* + ``FALL_TIMEOUT`` for a missing fall and ``RISE_TIMEOUT`` edges after the edge that first sampled
+   ``settled`` low for a missing rise.
 #. The tag has switched.
 #. The first word with the new tag has reached the controller.
 
 While busy, the controller ignores words over ``THR_HIGH`` and quiet windows, so measurements taken at the old range
 never start a second change. The quiet count restarts at 0 when the controller becomes busy and stays at 0 while busy.
 The first word with the new tag is the first word that can start an attack, with the same latency of six cycles.
-Clearing ``RANGE_EN`` stops new changes but lets a change in progress finish.
+When the handshake finishes last, at edge *H*, words on ``smp_data`` from cycle *H* - 2 on can start an attack.
+Clearing ``RANGE_EN`` stops new changes but lets a change in progress finish. While ``RANGE_EN`` is clear the quiet
+count runs, and restarts when it reaches ``RELEASE`` + 1.
 
 Tag switch
 ~~~~~~~~~~
@@ -191,8 +202,9 @@ pop first, so the entry is kept whenever the pop frees room.
    * - Bits
      - Content
    * - [63:36]
-     - Timestamp, the cycle count at the latch edge, modulo 2\ :sup:`28`. The difference of two timestamps is the number
-       of cycles between the two latch edges.
+     - Timestamp, the cycle count at the latch edge, modulo 2\ :sup:`28`. The cycle count is 0 at the second edge
+       after the edge that first samples ``rst_n`` high, so the reset command logs 1. The difference of two timestamps
+       is the number of cycles between the two latch edges.
    * - [35:30]
      - New range.
    * - [29:24]
@@ -218,13 +230,19 @@ After a swap the frozen bank holds exactly the counts of the words accepted betw
 reset) and this one, so every counted sample lands in exactly one bank. Readout does not change the counts. Both banks
 are cleared after reset.
 
+A swap takes 67 cycles whether or not sample words arrive, 64 to clear the frozen bank and 3 after the exchange. When
+the ``HIST_CTRL`` write's word transfers at edge *p*, ``SWAP_BUSY`` is 1 from cycle *p* + 2 to cycle *p* + 68. A
+histogram read sent right after that write waits for the swap, and its response header comes 65 cycles after its last
+word, the longest wait that a swap causes.
+
 Message port
 ------------
 
 Requests and responses are packets of 64-bit words. The block serves one request at a time, and answers each request
 in order. A request is a header word, followed by *N* payload words for a write. A response is a header word, followed
 by *N* data words for a successful read. The next request is accepted only after the last word of the previous
-response has transferred.
+response has transferred. Once ``msg_out_valid`` is 1, it and ``msg_out_data`` hold until the word transfers, unless a
+reset begins first (see `Reset`_).
 
 .. list-table:: Header word
    :header-rows: 1
@@ -248,6 +266,49 @@ header word long and gets a response header with status 0x01. A burst in which a
 crosses from one region to another, or writes a read-only location, gets status 0x02 and has no side effect. A write
 with a bad address still takes its *N* payload words. A read with a bad address gets the response header alone. Writes
 take effect before their response header is sent.
+
+With ``msg_out_ready`` held at 1, the response header is on ``msg_out_data`` in cycle *p* + *n* when the request's last
+word transfers at edge *p*, with *n* as below. The data words of a read follow the header at a fixed spacing, the first
+one that many cycles after the header.
+
+.. list-table:: Response times
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Request
+     - Header, *n*
+     - Data word spacing
+   * - Read of registers, success
+     - 4
+     - 2 cycles
+   * - Read of the range table, success
+     - 4
+     - 4 cycles
+   * - Read of coefficient words, success
+     - 4
+     - 7 cycles
+   * - Read of the histogram, success
+     - 4
+     - 6 cycles
+   * - Read of the range log, success
+     - 4
+     - 6 cycles
+   * - Read with a bad address, or unknown opcode
+     - 4
+     - none
+   * - Write of registers, or write with a bad address
+     - 2
+     - none
+   * - Write of the range table
+     - 4 for one word, at most 6 for a burst
+     - none
+   * - Write of coefficient words
+     - 4 for one word 0 to 2, 7 for one word 3, at most 9 for a burst
+     - none
+
+A coefficient access takes one cycle longer for each coefficient fetch of the equalizer that it meets, and the
+equalizer fetches only at the first output word of a new tag and after a restart of the buffer. A log read takes one
+cycle longer when it meets a new log entry. A histogram read also waits for a swap in progress (see `Histogram`_).
 
 Address map
 ~~~~~~~~~~~
@@ -328,8 +389,8 @@ Registers
      - ``STATUS``
      - read, write 1 to clear
      - 0
-     - [0] ``LATE``, [1] ``TIMEOUT``, [2] ``LOG_OVERFLOW``, all sticky. Read only: [8] ``BUSY``, [9] ``SWAP_BUSY``,
-       [21:16] *R*, [29:24] tag of the newest accepted word.
+     - [0] ``LATE``, [1] ``TIMEOUT``, [2] ``LOG_OVERFLOW``, all sticky (see `Where requests meet`_). Read only:
+       [8] ``BUSY``, [9] ``SWAP_BUSY``, [21:16] *R*, [29:24] tag of the newest accepted word.
    * - 0x008
      - ``HIST_CTRL``
      - read, write
@@ -372,19 +433,28 @@ Reset
 -----
 
 ``rst_n`` must be held low for at least 16 cycles. That covers the two-stage reset distribution, the clock gates'
-latches, the PHY's reset pin and the message port's skid buffers. While ``rst_n`` is low, and until the internal reset
-ends at most 4 cycles after ``rst_n`` is first sampled high, the block accepts no word on either port and
-``msg_out_valid`` and ``out_valid`` are 0.
+latches, the PHY's reset pin and the message port's skid buffers. Here and in `Where requests meet`_, *E* is the edge
+that first samples ``rst_n`` low and *X* the edge that first samples it high.
+
+After edge *E* no word is accepted, and ``msg_in_ready``, ``msg_out_valid`` and ``out_valid`` are 0 from cycle *E* on
+through the reset. These outputs come from registers, so a message word may still transfer in either direction at edge
+*E* itself. The reset abandons the transaction in progress: a request gets no response, and a response stops where it
+stands. The message fabric must therefore be reset with the block, or drop its outstanding request and any partial
+response when it resets the block. Sample words are dropped from edge *E* and accepted again from edge *X* + 2.
 
 Reset sets every register to its reset value, empties the look-ahead buffer and the log, sets *R* and the tag to 0 and
 marks the tag unknown, restarts the detector window and the quiet count, clears the staging registers and holds the
-PHY in reset. The histogram is disabled and ranging is disabled. After the internal reset ends, both histogram banks of
-every lane are cleared, which takes 64 cycles, and ``msg_in_ready`` stays low until that clear is done.
+PHY in reset. The histogram is disabled and ranging is disabled. After reset, both histogram banks of every lane are
+cleared, which takes 64 cycles, and ``msg_in_ready`` stays low until that clear is done. It is first 1 in cycle
+*X* + 66.
 
-The front end's range is unknown after reset, so the controller commands range 0 from range-table entry 0 as soon as
-the internal reset ends, whether or not ``RANGE_EN`` is set. It treats that command like any other change. It is busy
-until the change has finished and logs it. Words accepted before the tag switch of this command are unknown and are
-never emitted.
+The front end's range is unknown after reset, so the controller commands range 0 from range-table entry 0 whether or
+not ``RANGE_EN`` is set. The PHY latches this reset command at edge *X* + 3. The controller treats it like any other
+change. It is busy until the change has finished and logs it. Words accepted before the tag switch of this command are
+unknown and are never emitted.
+
+A command decided before edge *E* may still be latched by the PHY at edge *E* + 1, and the PHY's reset then cuts its
+frame.
 
 While ``scan_en`` is 1, the block holds the PHY's reset asserted and its ``cmd_valid`` low, so scan shift sends no
 command to the front end. Scan shift changes every register, and the SRAMs' controls come from those registers, so the
@@ -402,9 +472,9 @@ Where requests meet
      - Outcome
    * - Coefficient write to the range in use
      - After the write, every coefficient set that holds that range is read again from the SRAM. Each output word is
-       computed wholly with the old or wholly with the new coefficients of that range. Words that leave the buffer after
-       the write response has been sent use the new ones. Which words between the write and its response use which set
-       is free.
+       computed wholly with the old or wholly with the new coefficients of that range. Output word *w* uses the new ones
+       when word *w* + *D* is accepted after the write's response header has transferred. Which words accepted between
+       the write and that edge use which set is free.
    * - Range-table write to the entry being commanded
      - A command carries the entry as it stands at the edge that loads the command register, so it carries either the
        old or the new value when the write and the change meet. The order is free. Every later command carries the new
@@ -425,21 +495,30 @@ Where requests meet
      - The new thresholds apply from a word accepted between the write and its response. The counts of the current
        window may mix both settings.
    * - ``WINDOW`` write in mid-window
-     - The current window is discarded and a new one starts with the first word accepted after the write takes effect.
+     - The current window is discarded. When the request word that writes ``WINDOW`` transfers at edge *p*, the first
+       word accepted at edge *p* or later is the first word of the new window, which has the new ``WINDOW_LENGTH``.
    * - ``LOOKAHEAD`` write in mid-stream
      - Takes effect at a word accepted between the write and its response, even if the value is unchanged. Words before
        that word are never emitted, the equalizer's history is cleared, and every coefficient set is loaded with the
        coefficient word of the tag in use. ``out_valid`` stays low until *D* words have been accepted after the change.
+   * - ``TAG_DELAY`` or ``SETTLE`` write during a change
+     - A change uses the ``TAG_DELAY`` in effect at its latch edge, for its tag switch, its log entry and its late flag.
+       A ``SETTLE`` write applies at once, also to a handshake in progress, which times out at once if its new limit
+       has passed.
+   * - ``STATUS`` write that clears a sticky flag
+     - An event that sets ``LATE``, ``TIMEOUT`` or ``LOG_OVERFLOW`` in the cycle of a write that clears it leaves the
+       flag set.
    * - Overload during settling
      - Ignored while busy. Only words with the new tag can start the next change.
    * - ``settled`` never falls, never rises, or is still high from the previous change
      - The handshake waits for a low after the latch, then a high. A missing fall or rise ends it with a timeout, sets
        ``TIMEOUT`` and logs the change with its timeout bit. The controller then finishes the change as usual.
    * - Reset in the middle of a command
-     - The PHY's reset abandons any frame in flight. After reset the controller commands range 0 as described in
-       `Reset`_.
+     - The PHY's reset abandons any frame in flight, also that of a command latched at edge *E* + 1. After reset the
+       controller commands range 0 as described in `Reset`_.
    * - ``msg_out_ready`` held low during a readout
      - The response waits without loss. No new request is accepted until it has been sent.
    * - Message request in the cycles around reset
-     - No word is accepted while ``rst_n`` is low or in the following clear. ``msg_in_ready`` is low in every such
-       cycle.
+     - ``msg_in_ready`` is 0 from cycle *E* until it is first 1 in cycle *X* + 66, so no request word transfers after
+       edge *E* until edge *X* + 67. A word offered with ``msg_in_ready`` at 1 in the cycle before edge *E* transfers at
+       edge *E*, and its request gets no response.

@@ -356,9 +356,13 @@ The source of each figure is the drawing, the pin list, the specification of the
        much faster change can miss its hold at FF, and a much slower one eats into its setup at SS.
    * - 9
      - ``cmd_data`` is {range[5:0], attenuator step[4:0], IF gain step[4:0]}. The PHY latches ``cmd_data`` on a rising
-       edge of ``clk`` at which ``cmd_valid`` is high, and ``cmd_valid`` is high for one cycle per command.
-     - Pin list for the pins and width, estimate for the fields
+       edge of ``clk`` at which ``cmd_valid`` is high, and ``cmd_valid`` is high for one cycle per command. The PHY
+       accepts a command at any such edge, also while the frame of the previous command is still going out, and then
+       restarts its frame. The block can send such a command after a handshake timeout.
+     - Pin list for the pins and width, estimate for the fields and the restart
      - The front end steps to a wrong attenuation or gain. The ranging controller and the testbench's PHY model change.
+       A PHY that drops or delays a command sent during a frame leaves the front end at another range than the tag
+       that the block gives its samples.
    * - 10
      - The PHY synchronizes the front end's settled line (``ser_settled``) internally and presents ``settled`` as a
        level on ``clk``. ``settled`` falls within four cycles after the PHY latches a command, and rises when the front

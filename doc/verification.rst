@@ -58,8 +58,9 @@ PHY model
 ~~~~~~~~~
 
 The model latches ``cmd_valid`` and ``cmd_data`` at each rising edge outside its reset. It records each latched command
-with its edge number in the package, and shifts it out on ``ser_data`` under ``ser_frame``, most significant bit first,
-one bit per two cycles of ``ser_clk``. A new command restarts the frame. ``ser_settled`` passes through two
+with its edge number in the package, and shifts it out most significant bit first. Each bit is on ``ser_data`` for one
+period of ``ser_clk`` (two cycles of ``clk``), to be read at the rising edge of ``ser_clk``, and ``ser_frame`` is high
+for the 32 cycles from the latch edge. A new command restarts the frame. ``ser_settled`` passes through two
 synchronizer stages, and the second stage is ``settled``. Reset abandons any frame in flight and holds ``settled`` high.
 The model has no delays of its own beyond these.
 
