@@ -136,7 +136,9 @@ estimate_parasitics -placement
 # at SS there is the target. Then each gate takes its pins' buffers onto its own output, a register file's
 # second pin getting a buffer of its own, since its read and write clocks have a gate each. The gate's clock
 # input goes where the buffers were fed, or one or two levels higher up the tree, whichever brings the mean
-# arrival at its SRAM pins nearest the target, since the gate adds its own delay.
+# arrival at its SRAM pins nearest the target, since the gate adds its own delay. The two SRAMs of a look-ahead
+# pair can be fed from different nets, one near a leaf buffer and one in a shared group, and then each feed and
+# the two levels above it are tried.
 proc sram_arrival {iterms} {
   set total 0.0
   foreach pin [sta_pins $iterms] {
@@ -158,16 +160,14 @@ dict for {gate_name iterms} $::sram_gates {
   set gate [$block findInst $gate_name]
   set gclk [[$gate findITerm GCLK] getNet]
   set name [string map {. _ \\ "" [ "" ] ""} $gate_name]
-  set tap ""
+  set taps {}
   set index 0
   foreach iterm $iterms {
     set leaf [$iterm getNet]
     set buffer [[$leaf getFirstOutput] getInst]
     set feed [[$buffer findITerm A] getNet]
-    if {$tap eq ""} {
-      set tap $feed
-    } elseif {$feed ne $tap} {
-      utl::error FLW 791 "the SRAM pins of $gate_name hang on [$tap getName] and [$feed getName]"
+    if {$feed ni $taps} {
+      lappend taps $feed
     }
     set driver [$feed getFirstOutput]
     if {$driver ne "NULL" && [string match clkbuf_sram_group_* [[$driver getInst] getName]]} {
@@ -195,25 +195,34 @@ dict for {gate_name iterms} $::sram_gates {
       incr index
     }
   }
+  if {[llength $taps] > 1} {
+    utl::info FLW 791 "the SRAM pins of $gate_name hang on [join [lmap net $taps {$net getName}] { and }]"
+  }
   set clock_pin [$gate findITerm CLK]
   set target [dict get $sram_targets $gate_name]
   set best ""
-  set candidate $tap
-  for {set level 0} {$level < 3} {incr level} {
-    $clock_pin disconnect
-    $clock_pin connect $candidate
-    estimate_parasitics -placement
-    set arrival [sram_arrival $iterms]
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-      set best [list $candidate $arrival $level]
+  set tried {}
+  foreach tap $taps {
+    set candidate $tap
+    for {set level 0} {$level < 3} {incr level} {
+      if {$candidate ni $tried} {
+        lappend tried $candidate
+        $clock_pin disconnect
+        $clock_pin connect $candidate
+        estimate_parasitics -placement
+        set arrival [sram_arrival $iterms]
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $candidate $arrival $level $tap]
+        }
+      }
+      set above [net_above $candidate]
+      if {$above eq $candidate} {
+        break
+      }
+      set candidate $above
     }
-    set above [net_above $candidate]
-    if {$above eq $candidate} {
-      break
-    }
-    set candidate $above
   }
-  lassign $best chosen arrival level
+  lassign $best chosen arrival level tap
   $clock_pin disconnect
   $clock_pin connect $chosen
   utl::info FLW 792 [format "SRAM clock gate %s on %s, %d levels above its pins' tap %s: %s, arrival %.1f ps at SS against %.1f ungated" \
