@@ -59,7 +59,8 @@
       "+test=messages +seed=8",
       "+test=reset +seed=9",
       "+test=reset +seed=10",
-      "+test=reset_sweep +seed=11"
+      "+test=reset_sweep +seed=11",
+      "+test=quiet_windows +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

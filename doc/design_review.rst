@@ -92,8 +92,9 @@ that covers each case.
        word still in the detector pipeline when busy ends starts a second attack.
      - high
      - Busy ends when the first word with the new tag reaches the controller. The detector window and the quiet count
-       restart at that word.
-     - Bench run ``test=ranging``, one step per overload and no release before enough new-range windows.
+       restart at that word, and a window end that reaches the controller with that word is not counted.
+     - Bench run ``test=ranging``, one step per overload and no release before enough new-range windows. Bench run
+       ``test=quiet_windows``, the window phase swept across the tag switch.
    * - Words taken in an unknown range emitted after reset
      - With *D* = 2,048 and a settle of 1,500 words after reset, about 1,500 words taken before the reset command took
        effect leave the buffer as valid.

@@ -171,9 +171,9 @@ a third value, and never the old word once the write response has been sent.
 Runs
 ----
 
-A run is selected with ``+test=NAME`` and seeded with ``+seed=N``. The configuration lists the eleven runs below with
-seeds 1 to 11 in this order, and the cycle counts are those of these runs on the RTL. All eleven together simulate in
-about 3 s.
+A run is selected with ``+test=NAME`` and seeded with ``+seed=N``. The configuration lists the twelve runs below with
+seeds 1 to 12 in this order, and the cycle counts are those of these runs on the RTL. All twelve together simulate in
+about 7 s.
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +202,13 @@ about 3 s.
        the latch, timeouts of both kinds, the log entries and the sticky ``TIMEOUT`` and ``LATE`` bits with their
        clear.
    * - ``lookahead``
-     - 15,796
+     - 18,170
      - *D* of 8, 2,048, 333 twice (a write of the unchanged value), 8, 1,001 and 9, each written in mid-stream with
-       gaps on ``smp_valid``, the clamps of 5 and 3,000, and late changes at small *D*.
+       gaps on ``smp_valid``, the clamps of 5 and 3,000, and late changes at small *D*. Then three writes of 8 behind
+       40 words held at *D* of 2,048, with a tag switch among them. One word is accepted one, two or three edges
+       after the payload word and no other before the response header. That word must start the new *D*, so
+       ``out_valid`` stays low until its output, which follows the eighth word after it, with the history cleared at
+       it and the coefficients of its own tag.
    * - ``coefficients``
      - 14,819
      - The three golden vectors (a range switch with random coefficients, with a distinct coefficient on every tap,
@@ -230,7 +234,7 @@ about 3 s.
        for 200 cycles and at 15%, requests offered before the previous response has finished, and requests with
        traffic and ranging running.
    * - ``reset`` (two seeds)
-     - 54,696 and 53,712
+     - 56,174 and 55,251
      - Six resets from a random configuration and traffic: in mid-traffic at a raised range with 16 cycles of reset
        and words offered in every cycle, in the middle of a command, with ``smp_valid`` low throughout, with a
        request offered in every cycle around the reset, and two more of random length. After each, the register
@@ -245,6 +249,15 @@ about 3 s.
        ``msg_in_ready`` rises (a histogram, coefficient, log, register read or a register write, in turn), the
        coefficients of the cut write read back, the registers, and outputs at *D* of 16. Three more resets cut a
        readout of a frozen bank that holds counts, and a histogram read is the first request after each.
+   * - ``quiet_windows``
+     - 10,326
+     - Words in every cycle, placed by their distance from the first word with the new tag, and ``settled`` high
+       again a few cycles after each latch. Three quiet windows of four words are counted at ``RELEASE`` 7, and
+       ``RELEASE`` is then written as 1, once with ``RANGE_EN`` set throughout and once with it clear until after the
+       write. The release must be latched by the 15th edge after quiet words resume. Then two chains of releases at
+       ``WINDOW`` 0x10003 and 0x00003, with ``TAG_DELAY`` stepped from 36 to 43 so that the window phase moves across
+       the tag switch. Each release must be latched within eight cycles after the last word of the quiet windows that
+       follow the first new word of the change before, so a window of old-range words never counts.
 
 Every run starts with a reset of 20 cycles from power-up and writes the coefficient words of all 64 ranges before
 any output, since the coefficient SRAM is undefined after power-up. No output is judged before the first reset has
@@ -285,6 +298,8 @@ Design review coverage
        taken after the step must carry the new tag.
    * - Old-range measurements after busy
      - ``ranging``. One step per overload, and no release before enough windows measured at the new range.
+       ``quiet_windows``. A window that ends on the last old-range word, at every window phase across the tag switch,
+       never counts toward the next release.
    * - Unknown words after reset
      - ``reset``. No output before the first word at or after the reset command's tag switch, with a long settle.
    * - Gated shift paths untimed
