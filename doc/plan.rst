@@ -311,6 +311,15 @@ commit names that reason.
        since their views charge 1.345 pJ for every edge at every clock pin whether the macro is enabled or not. Both
        register files of a histogram lane drew 6.18 mW, though one only waits for readout, and each look-ahead SRAM
        3.15 mW, though a pair is accessed on about a quarter of the cycles.
+   * - The ranging controller counts a window end only while idle and not in the cycle that brings the first word
+       with the new tag, and completes a release at any quiet count at or above ``RELEASE``. The look-ahead buffer
+       also restarts on a word that it holds in the cycle of the ``LOOKAHEAD`` write pulse. Nothing else changes at
+       the ports, and every stated latency stays.
+     - Three rules of *Anchovy-ARC interface* failed on release 1.3's RTL, bench runs ``quiet_windows`` and
+       ``lookahead``. A window of old-range words that ends as the first new-tag word arrives counted toward the next
+       release (section *Ranging controller*, busy). A quiet count above a lowered ``RELEASE`` climbed to 255 and
+       wrapped before it matched, about 255 windows late. A lone word accepted one edge after a ``LOOKAHEAD`` write
+       kept the old *D* and was never emitted (section *Where requests meet*).
 
 .. list-table::
    :header-rows: 1
