@@ -123,11 +123,12 @@ foreach net [signal_nets] {
 
 # setup and hold repair
 # Unchanged nets keep their extracted parasitics, and the resizer estimates the nets that it
-# changes from their global routes. Registers and clock gates keep their size, so that no
-# clock pin moves.
+# changes from placement. Registers and clock gates keep their size, so that no clock pin moves.
+# Estimates from the global routes stopped the repair with RSZ-0074 on repair-2, where a
+# buffer's net kept guides to one of its 13 pins.
 source flow/global_route_setup.tcl
 global_route -start_incremental
-est::set_parasitics_src global_routing
+est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/*DFF* */SDF* */DHL* */DLL* */ICG*}]
 
@@ -240,8 +241,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # timing
-# repair_design stopped here with RSZ-0074 (no tree from the global routes of an unchanged net),
-# and the slew limit is met before the ECO since the repair at global route has a slew margin.
+# The slew limit is met before the ECO, since the repair at global route has a slew margin, so
+# only timing is repaired here.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach object $protected {
