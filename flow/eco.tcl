@@ -123,12 +123,11 @@ foreach net [signal_nets] {
 
 # setup and hold repair
 # Unchanged nets keep their extracted parasitics, and the resizer estimates the nets that it
-# changes from placement. Registers and clock gates keep their size, so that no clock pin moves.
-# Estimates from the global routes stopped the repair with RSZ-0074 on repair-2, where a
-# buffer's net kept guides to one of its 13 pins.
+# changes from their global routes. Registers and clock gates keep their size, so that no
+# clock pin moves.
 source flow/global_route_setup.tcl
 global_route -start_incremental
-est::set_parasitics_src placement
+est::set_parasitics_src global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/*DFF* */SDF* */DHL* */DLL* */ICG*}]
 
@@ -242,8 +241,11 @@ foreach bterm [$block getBTerms] {
 
 # timing
 # The slew limit is met before the ECO, since the repair at global route has a slew margin, so
-# only timing is repaired here.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# only timing is repaired here. Setup repair does not rebuffer: on repair-2 rebuffering stopped
+# with RSZ-0074 where a buffer's net kept guides to one of its 13 pins, and with estimates from
+# placement in place of the global routes the routed ECO read -25.0 ps of hold at FF at the
+# histogram SRAMs' inputs, where the repair had seen none.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -verbose
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach object $protected {
   $object setDoNotTouch 0
