@@ -241,11 +241,12 @@ foreach bterm [$block getBTerms] {
 
 # timing
 # The slew limit is met before the ECO, since the repair at global route has a slew margin, so
-# only timing is repaired here. Setup repair does not rebuffer: on repair-2 rebuffering stopped
-# with RSZ-0074 where a buffer's net kept guides to one of its 13 pins, and with estimates from
-# placement in place of the global routes the routed ECO read -25.0 ps of hold at FF at the
-# histogram SRAMs' inputs, where the repair had seen none.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -verbose
+# only timing is repaired here. Setup repair only sizes cells and swaps their Vt: on repair-2 its
+# moves that change a net stopped with RSZ-0074 where a buffer's net kept guides to one of its 13
+# pins, and with estimates from placement in place of the global routes the routed ECO read
+# -25.0 ps of hold at FF at the histogram SRAMs' inputs, where the repair had seen none.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach object $protected {
   $object setDoNotTouch 0
