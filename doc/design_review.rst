@@ -150,7 +150,7 @@ findings were fixed in the plan, the flow or the limits, and no requirement was 
      - A ``from_ns`` and ``to_ns`` that cover bring-up, where the gated SRAMs idle, meet 70 mW whatever the design
        does.
      - medium
-     - The limits fix the analysis on the whole workload run from its first cycle, and the testbench is locked; the
-       project's configuration sets no window.
+     - The limits fix the analysis on the whole workload run from its first cycle, and the workload run keeps its
+       stimulus and seed; the project's configuration sets no window.
      - Sign-off's power on gate-3 with eco-9: "activity is counted from 0 to 31705.6 ns of the run's 31705.6",
        on ``test=workload,seed=1``.

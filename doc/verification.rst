@@ -332,8 +332,8 @@ Not covered
   at every port, since the macro's own enable still decides each access, so the bench cannot see it, and the mutants
   check lists a read gate of the histogram held open (survivor 93) as a survivor. Sign-off's power report shows the
   gates at work, as each gated SRAM's power falls with its share of open cycles. A test that counts the edges at each
-  macro clock pin against its enable would catch the mutant; the bench is locked for release 1.3, so the survivor
-  stands in ``signoff/pending``.
+  macro clock pin against its enable would catch the mutant, but the bench may not reach inside the design, so the
+  survivor stands in ``signoff/pending``.
 * Threshold and ``RANGE_EN`` writes while words near a threshold are in flight. The tests write them with the signal
   far from both settings.
 * The scan chains themselves, and four-state behaviour. Verilator is a two-state simulator. The project's own scan

@@ -1,0 +1,139 @@
+Interface repairs on the frozen outline
+======================================
+
+Three rules of *Anchovy-ARC interface* failed at the ports on release 1.3's RTL: a window of old-range words that ended
+as the first new-tag word arrived counted toward the next release, a quiet count above a lowered ``RELEASE`` wrapped
+before it matched, and a lone word accepted one edge after a ``LOOKAHEAD`` write kept the old *D*. The RTL repairs
+are in ``doc/plan.rst``, *RTL freeze*, and the bench runs that show them in ``doc/verification.rst``. The layout was
+built again from the repaired RTL, and ``flow/floorplan.py`` now keeps the outline fixed at RTL freeze (253.152 x
+131.760 um) where release 1.3's had followed the synthesised area to 257.040 x 129.600 um.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Outcome
+   * - function
+     - 00992f4, release 1.3's bench
+     - ``signoff run --only lock,design,bench`` on the repaired RTL
+     - 14 of 14 bench items passed
+   * - bench
+     - ccc95ff
+     - the twelve runs, with the new ``quiet_windows`` run and the last phase of ``lookahead``, on the repaired RTL and
+       on release 1.3's
+     - all pass on the repaired RTL (``--only lock,design,bench,coverage,mutants``: every check passed, survivors 93
+       and 99 as before); on release 1.3's RTL ``quiet_windows`` fails with 39 errors and ``lookahead`` with 3
+   * - repair-1
+     - d0923c2, release build
+     - synthesis to the clock tree
+     - the outline at 52.0%; the clock tree stage stopped with FLW-0791 (below)
+   * - repair-2
+     - 6a158df, release build, from repair-1's placement
+     - the clock tree to GDS
+     - routed clean; the ECO then stopped with RSZ-0074 (below)
+   * - eco-10a
+     - d0b5562, on repair-2
+     - the timing ECO with placement estimates
+     - routed clean, but hold -25.0 ps at FF once extracted (below); stopped before its views
+   * - (no name)
+     - 87fbaa7, on repair-2
+     - the timing ECO without rebuffering
+     - stopped with RSZ-0074 again, in the setup repair
+   * - eco-10
+     - 7a3f0ba, on repair-2
+     - the timing ECO
+     - routed clean; setup -3.2 ps at SS and hold -20.3 ps at FF once extracted (below); its sign-off was not
+       finished
+
+Synthesis gave 51,277 cells, 6,635.2 um2 of standard cells with 6,547 registers. At 52% that netlist's own area
+gives the frozen outline, so the floorplan, the macros, the keep-out, the grid and the drop's feed points are those of
+release 1.2 (run close-5), which ``make power-sources`` wrote again byte for byte but for its first line.
+
+Clock tree
+----------
+
+repair-1's clock tree stage stopped in its own hook::
+
+   [ERROR FLW-0791] the SRAM pins of u_lookahead.g_pair\[0\].u_ram_gate.u_icg hang on clknet_sram_group_16989 and clknet_3_3_0_clk_regs
+
+The hook first hangs each SRAM, ungated, two levels above its nearest free-running leaf buffer, or in a shared group
+two levels higher still when no leaf buffer lies within 10 um. On this floorplan the low SRAM of look-ahead pair 0 lies
+within 10 um of a leaf and the high one does not, so the two pins of the pair's one gate had two feeds, which the hook
+did not allow. It now tries each feed and the two levels above it, and takes the candidate whose mean arrival at the
+gate's pins comes nearest the ungated target, as for every other gate (``FLW-0791`` is now a note). repair-2 hung pair
+0's gate one level above ``clknet_3_3_0_clk_regs``, at 501.1 ps against 487.3 ps ungated at SS (estimate).
+
+The PHY's 17 command pins took 1 to 6 delay buffers each, with hold 50.2 to 60.0 ps at FF and setup 174.3 to
+220.5 ps at SS at the clock tree stage (estimates), where release 1.3's tree needed 9 to 11.
+
+ECO
+---
+
+The ECO's setup repair on repair-2 stopped while it rebuffered a multiplier register's output::
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver u_eq.g_lane\[0\].u_lane.g_tap\[2\].u_multiplier.one\[7\]$_DFF_P_/QN
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place6142/Y' and net 'net6141' at grid (150195, 101175): found route to 1 pins, expected 13
+
+The resizer estimates the nets that it changes from the guides that the routed database keeps, and those of one
+buffer's net reached one of its 13 pins. Before the repair the layout read setup +10.3 ps at SS and hold +14.9 and
++3.3 ps at SS and FF, so the ECO works only toward its margins and splits the clock leaves that are over the slew margin.
+
+eco-10a estimated the changed nets from placement instead. It ran and routed clean, but once extracted it read setup
++0.9 ps at SS and hold -25.0 ps at FF at the inputs of histogram lane 1's register files
+(``u_hist.g_lane[1].u_bank1.u_macro/wdata_in[11]`` and others), where its hold repair had seen no miss; its detailed
+routing changed the length of 966 of the 978 clock nets. The estimates from the global routes came back, and the setup
+repair lost its rebuffering, but it stopped with RSZ-0074 on the same net after its third iteration, in a move that
+changes a net. eco-10 keeps the global-route estimates and lets the setup repair only size cells and swap their Vt
+(``flow/eco.tcl``). Its repair estimated setup +21.5 ps after two Vt swaps, and hold +10.1 ps after 82 hold buffers.
+
+The detailed routing of both routed ECOs stopped once with DRT-1231 on ``u_lookahead.kept_entry[2]``'s scan enable
+pin, a net that the ECO had not touched; the ECO destroys that net's wires and routes again (``FLW-0767``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, SS setup and FF hold (ps)
+     - gate-3 with eco-9 (release 1.3)
+     - repair-2 with eco-10
+   * - clock tree, after repair (estimate)
+     - +0.3, +7.7 (gate-1)
+     - +0.2, +10.0
+   * - global route (estimate)
+     - +20.1, +9.6 (gate-2)
+     - +19.8, +2.7
+   * - routed, before the ECO
+     - +22.6, +2.8
+     - +10.3, +3.3
+   * - after the ECO, the ECO's extracted reading
+     - +22.6, +9.6 (sign-off's)
+     - -3.2, -20.3 (eco-10); +0.9, -25.0 (eco-10a)
+
+eco-10 missed exactly where eco-10a had: its hold repair estimated +10.1 ps after 82 buffers, and the routed layout
+read -20.3 ps at ``u_hist.g_lane[1].u_bank1.u_macro/wdata_in[11]``, -17.9 ps at the same pin of bank 0 and -16.4 ps
+at ``raddr_in[3]``, with required times of about 337 ps at FF, so the SRAMs' clock arrives later than the repair saw.
+The estimate source did not decide it. A report of that path on eco-10's database with its extracted parasitics at
+FF (OpenSTA, ``report_checks -path_delay min -format full_clock_expanded``) shows the cause. The clock slew step moved
+14 pins of the shared SRAM clock group net ``clknet_sram_group_16989``, the clock pins of SRAM gates spread over the
+histogram lanes, onto a new BUFx12 placed at their centre (``FLW-0783``). That buffer drives 46.5 fF with a delay of
+73.8 ps at FF, so the gate's clock reaches lane 1's write clock at 279.4 ps, against a launch at 213.6 ps:
+
+.. code-block:: text
+
+       5   32.86   20.13   38.00  136.62 ^ clkbuf_1_0_0_clk_regs/Y (BUFx12_ASAP7_75t_R)
+      14   46.46   37.49   73.83  210.45 ^ clkbuf_eco_slew_2/Y (BUFx12_ASAP7_75t_R)
+       1    0.73    7.72   29.96  240.41 ^ u_hist.g_lane[1].u_bank1_write_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+       1   25.16   46.39   37.01  277.42 ^ clkbuf_u_hist_g_lane1_u_bank1_write_gate_u_icg_07006/Y (BUFx4_ASAP7_75t_R)
+                   34.97    2.01  279.43 ^ u_hist.g_lane[1].u_bank1.u_macro/wclk (fakeregfile_64x64)
+                                  -20.32   slack (VIOLATED)
+
+The split suits a leaf whose far pins lie together, and this group's pins do not. The next layout needs the clock slew
+step to leave the SRAM gates' group alone or to split it by place, and the SRAM gates' arrivals to be judged after it.
+Detailed routing also changed the length of 966 of the 978 clock nets (``FLW-0769``), which was not separated here.
+The setup misses (-3.2 ps at ``u_msg.read_data[17]``, -2.8 and -2.0 ps at multiplier registers) are of the same
+size as the ECO's own change. The base layout repair-2 itself met both before the ECO. Sign-off was not run on
+eco-10 to the end, and the release build stopped there.

@@ -12,21 +12,26 @@ are the project's own.
 Routed layout of run gate-3 after its timing ECO (eco-9): SRAMs in orange with their pin edge dark, the PHY in green
 with its keep-out hatched, signal wiring by layer and the clock tree on top, ports in blue.
 
-**The block is signed off at release 1.3.** `signoff run --release` on a clean clone at commit 6f9fb77 (release 1.3)
-gave SIGNOFF PASS with 30 checks passed, on the layout of run gate-3 with eco-9, which that clone had built from an
-empty build folder at commit de5c371: setup and hold in both modes at SS, TT and FF, the clock slew, the port registers'
-skew, power, the block's power goal and the static drop, the grid, routing, DRC, LVS, gate-level simulation,
-equivalence, coverage, mutants, the committed views against the rebuilt ones and the locked limits. Release 1.3 gates
-every SRAM clock pin with a clock gate enabled exactly when the macro is accessed, and the block's own power on the
-workload fell from 112.2 to 62.0 mW, against the goal of 70 mW; `power_mw`, 120.8 mW, includes 58.8 mW of the
-specification's adders. `signoff/pending` holds one row of the project's own, the surviving gating mutant, which
-sign-off does not fail. The RTL was frozen at commit 9ebab7f and changed after the freeze for the SRAM clock gates
-alone (`doc/plan.rst`, RTL freeze).
+**Release 1.3 is the last signed-off release, and the RTL has changed since.** `signoff run --release` on a clean
+clone at commit 6f9fb77 (release 1.3) gave SIGNOFF PASS with 30 checks passed, on the layout of run gate-3 with eco-9,
+which that clone had built from an empty build folder at commit de5c371. Release 1.3 gates every SRAM clock pin with a
+clock gate enabled exactly when the macro is accessed, and the block's own power on the workload fell from 112.2 to
+62.0 mW, against the goal of 70 mW; `power_mw`, 120.8 mW, includes 58.8 mW of the specification's adders. The RTL
+was frozen at commit 9ebab7f and changed after the freeze for the SRAM clock gates, and then for three repairs of the
+ranging controller and the look-ahead buffer at the ports (`doc/plan.rst`, RTL freeze). `flow/floorplan.py` now holds
+the outline fixed at RTL freeze, 253.152 x 131.760 um, where release 1.3's had followed the synthesised area.
+
+**The repaired RTL has no signed-off layout.** Its layout, run repair-2 with its timing ECO eco-10 (commit 7a3f0ba,
+run record *Interface repairs on the frozen outline*), routed clean, but the ECO's own extracted reading after routing
+is setup -3.2 ps at SS and hold -20.3 ps at FF, at the inputs of histogram lane 1's register files; before the ECO the
+routed layout read +10.3 ps and +3.3 ps. Its sign-off was not run to the end, so the committed views, the hand-off
+documents and the figures below are release 1.3's, built from the RTL before the repairs. `signoff/pending` holds one
+row of the project's own, the surviving gating mutant, which sign-off does not fail.
 
 ## Targets and results
 
 Figures are sign-off's, from the `make signoff` run of the release 1.3 build on gate-3 with eco-9 (commit de5c371),
-unless the row says otherwise; release 1.2's figure, on close-5 with eco-8, follows in brackets. Paths through the
+which holds the RTL before the repairs, unless the row says otherwise; release 1.2's figure, on close-5 with eco-8, follows in brackets. Paths through the
 SRAMs and the PHY rest on typical-only or hand-written views and are estimates.
 
 | Target | Specification | Measured | Run, commit |
@@ -38,7 +43,7 @@ SRAMs and the PHY rest on typical-only or hand-written views and are estimates.
 | Throughput | 4 samples per cycle | 4.0 | gate-3 with eco-9, de5c371 |
 | Ranging latency | at most 6 cycles | 6 | gate-3 with eco-9, de5c371 |
 | Size | about 48,000 cells | 47,705 cells by sign-off's count (buffers and ties aside), 55,305 placed without fill and taps (55,737) | gate-3 with eco-9, de5c371 |
-| Outline | about 2:1 from 52%, at most 33,360 um2 | 257.040 x 129.600 um (1.98:1), 33,312 um2, 55.4% routed (253.152 x 131.760 um, 33,355.3 um2); the outline moved, see Open items | gate-3 with eco-9, de5c371 |
+| Outline | about 2:1 from 52%, at most 33,360 um2 | 257.040 x 129.600 um (1.98:1), 33,312 um2, 55.4% routed (253.152 x 131.760 um, 33,355.3 um2); the flow now holds 253.152 x 131.760 um, as on repair-2 | gate-3 with eco-9, de5c371 |
 | SLVT share | at most 28% of cells | 5.4% of 55,305 cells (`make own-layout`) (8.0%) | gate-3 with eco-9, de5c371 |
 | Scan | eight chains, full scan | 8 chains of 818 or 819 flops, shifted without error on the routed netlist | gate-3 with eco-9, de5c371 |
 | Static IR drop | 2.5% per rail, with 4 mA per SRAM and 12 mA for the PHY | VDD 1.49%, VSS 1.85%, VDDA 2.11% (12 mA assumed on VDDA too), each worst at a PHY pin, with 2.8 mW added to every SRAM (release 1.2: 1.43%, 1.87%, 2.11%) | gate-3 with eco-9, `signoff run --record` at 7efd673 |
@@ -78,12 +83,18 @@ the run table and the records of the runs.
 
 ## Releases
 
+After release 1.3 the RTL took three repairs at the ports, each shown by a bench run that fails on release 1.3's RTL,
+and the flow came back to the frozen outline. A clean clone built the repaired RTL from an empty build folder with
+`make signoff` (repair-1 at d0923c2, stopped in the clock tree; repair-2 at 6a158df, routed; the ECO at d0b5562,
+87fbaa7 and 7a3f0ba). The ECO, eco-10, misses hold at FF and setup at SS by its own reading, and no sign-off of it was
+finished, so there is no release after 1.3 (run record *Interface repairs on the frozen outline*).
+
 Release 1.3 gates the SRAM clocks (run record *SRAM clock gating*), with the layout of run gate-3 with eco-9. A clean
 clone of commit de5c371 ran `make signoff` from an empty build folder in 12,758 s on 15 processors (AMD EPYC,
 family 25 model 1, no AVX-512); its sign-off failed only `rebuilt` and `record`, and every project check passed.
 `signoff run --record` at 7efd673, with the committed views now the build's own, then gave SIGNOFF PASS
 with 29 checks passed and wrote `runs/signoff.csv`, and `signoff run --release` at 6f9fb77, which adds that file and
-documents, gave SIGNOFF PASS with 30 checks passed. The block is signed off on that run and commit (run record
+documents, gave SIGNOFF PASS with 30 checks passed. Release 1.3 is signed off on that run and commit (run record
 *Release 1.3*).
 
 Release 1.2 is commit 3aa13c7 (signed off then), with the layout of run close-5 with eco-8, rebuilt by the flow with pin access at one
@@ -103,6 +114,17 @@ skew and the power and drop analysis (run record *Release 1.0*).
 
 ## Open items
 
+- The repaired RTL is not signed off. eco-10 reads hold -20.3 ps at FF at histogram lane 1's register files and setup
+  -3.2 ps at SS after routing, where the routed layout read +3.3 ps and +10.3 ps before the ECO. The ECO's hold repair
+  saw no miss there. The ECO's clock slew step moved 14 SRAM gate clock pins of the shared SRAM clock group, spread
+  over the histogram lanes, onto one new buffer at their centre, whose delay of 73.8 ps at FF makes lane 1's SRAM
+  clocks late (run record *Interface repairs on the frozen outline*). That step must leave the group alone or split
+  it by place before the repaired RTL can be signed off.
+- The hand-off documents (`doc/integration.rst`, `doc/phy_views.rst`, `doc/handoff.rst`) still mix release 1.2's
+  close-5 figures with release 1.3's: *Anchovy-ARC chip integration* gives release 1.2's die and `fe_ser_*` pin
+  heights where release 1.3's abstract has 257.04 x 129.6 um, and its edge regions, clock insertion and port timing
+  tables name close-5 with eco-8. They wait for a signed-off layout of the repaired RTL, whose floorplan is release
+  1.2's again.
 - Repeatability: a rebuild of a commit can give another layout. One pin's access point in OpenROAD's pin access
   follows the process's addresses and environment: from one clock-tree database of release 1.2, two runs of six with
   address randomisation on took the other access point, and a build of 89940be on a second machine (AMD EPYC, family
@@ -110,17 +132,12 @@ skew and the power and drop analysis (run record *Release 1.0*).
   and 2 placed cells, so `rebuilt` failed there. The flow runs OpenROAD with randomisation off (`flow/openroad.sh`),
   which repeated the layout in one folder and environment only. The committed views are those of the release run's own
   build (run record *A rebuild on another processor*).
-- The outline moved. The floorplan is sized from the synthesised cell area, which the gating RTL changed slightly, so
-  release 1.3's die is 257.040 x 129.600 um (33,312 um2) against release 1.2's 253.152 x 131.760 um, the SRAMs stand
-  2.16 um lower, the coefficient SRAM 3.9 um further east, and the grid and its feed points follow. The plan for the
-  gates asked for release 1.2's floorplan; holding the outline fixed needs a rebuild from the floorplan.
 - The ranging controller is not held to the plan's slot west of the PHY's keep-out (x 73.7 to 117.7 um, north of the
-  look-ahead field). On gate-3 with eco-9 its 817 cells centre at (85.1, 95.8) um, nearer the slot than release 1.2's
-  (42.0, 54.1) um beside the detector, but spread from x 47 to 109 um and y 40 to 120 um (10th to 90th percentile).
-  Timing holds.
+  look-ahead field). On repair-2 its 817 cells centre at (43.1, 53.6) um beside the detector, as on release 1.2's
+  layout (42.0, 54.1), and spread from x 14 to 72 um and y 36 to 65 um (10th to 90th percentile). Timing holds.
 - One control mutant in the gating survives (survivor 93): a histogram read gate held open, which the ports cannot
-  show. It stands in `signoff/pending` with the test that would catch it; the bench is locked for this release
-  (`doc/verification.rst`).
+  show, and the bench may not reach inside the design to count the macro's clock edges. It stands in
+  `signoff/pending` (`doc/verification.rst`).
 - The drop at the PHY assumes its 12 mA on `VDDA` too, which the specification does not give
   (`doc/integration.rst`, *Power*).
 - The PHY's views rest on assumptions that the mixed-signal team has to confirm (`doc/phy_views.rst`).
