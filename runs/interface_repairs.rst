@@ -131,8 +131,11 @@ histogram lanes, onto a new BUFx12 placed at their centre (``FLW-0783``). That b
                    34.97    2.01  279.43 ^ u_hist.g_lane[1].u_bank1.u_macro/wclk (fakeregfile_64x64)
                                   -20.32   slack (VIOLATED)
 
-The split suits a leaf whose far pins lie together, and this group's pins do not. The next layout needs the clock slew
-step to leave the SRAM gates' group alone or to split it by place, and the SRAM gates' arrivals to be judged after it.
+The split suits a leaf whose far pins lie together, and this group's pins do not. Leaving the group alone is no cure:
+on repair-2 the clock slew at TT at those gate pins was 57.9 to 62.1 ps (``flow/clock_slew.tcl``, margin 57 ps, limit
+60 ps), since one BUFx12 drives the SRAM gates of every histogram lane and of look-ahead pair 0. The clock tree hook
+has to share that buffer out by place, one for the SRAM gates that lie together, so that the ECO has no such group to
+split.
 Detailed routing also changed the length of 966 of the 978 clock nets (``FLW-0769``), which was not separated here.
 The setup misses (-3.2 ps at ``u_msg.read_data[17]``, -2.8 and -2.0 ps at multiplier registers) are of the same
 size as the ECO's own change. The base layout repair-2 itself met both before the ECO. Sign-off was not run on

@@ -118,8 +118,9 @@ skew and the power and drop analysis (run record *Release 1.0*).
   -3.2 ps at SS after routing, where the routed layout read +3.3 ps and +10.3 ps before the ECO. The ECO's hold repair
   saw no miss there. The ECO's clock slew step moved 14 SRAM gate clock pins of the shared SRAM clock group, spread
   over the histogram lanes, onto one new buffer at their centre, whose delay of 73.8 ps at FF makes lane 1's SRAM
-  clocks late (run record *Interface repairs on the frozen outline*). That step must leave the group alone or split
-  it by place before the repaired RTL can be signed off.
+  clocks late (run record *Interface repairs on the frozen outline*). The group's slew at TT was 57.9 to 62.1 ps
+  before the ECO (limit 60 ps), so the clock tree hook must share the group's buffer out by place, and the layout be
+  built again from the clock tree, before the repaired RTL can be signed off.
 - The hand-off documents (`doc/integration.rst`, `doc/phy_views.rst`, `doc/handoff.rst`) still mix release 1.2's
   close-5 figures with release 1.3's: *Anchovy-ARC chip integration* gives release 1.2's die and `fe_ser_*` pin
   heights where release 1.3's abstract has 257.04 x 129.6 um, and its edge regions, clock insertion and port timing
