@@ -136,8 +136,10 @@ are tightest. Sign-off of run drt-4 read -14.4 ps of hold there, where the clock
 
 The hold fix depends on this view. At the clock-tree stage, buffers (``BUFx2_ASAP7_75t_R``) are
 placed 1 um south of the keep-out, below each of the PHY's 17 command pins (``cmd_valid`` and ``cmd_data[15:0]``), one
-at a time until the pin's hold slack at FF reaches 50 ps, with at most eight on a pin. A buffer is added only while the
-pin's setup slack at SS stays above 150 ps. ``rst_n`` takes the flow's ordinary hold repair.
+at a time until the pin's hold slack at FF reaches 50 ps, with at most twelve on a pin. Before each insertion the
+pin's setup slack at SS must be above 150 ps, so the last buffer can leave it below that floor. ``rst_n`` takes the
+flow's ordinary hold repair. The table gives release 1.2's layout, which had at most eight a pin; release 1.3's
+(gate-3 with eco-9) had 9 to 11 a pin and 136.5 to 170.2 ps of setup at SS at the clock tree stage (estimates).
 
 .. list-table::
    :header-rows: 1

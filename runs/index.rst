@@ -338,13 +338,13 @@ machine that built a layout from release 1.3 on; the earlier ones did not record
      - 55,158 logic cells, 7,569 um2
    * - eco-10
      - 7a3f0ba, on repair-2
-     - ECO, routed; sign-off not finished
-     - -3.2 (ECO's reading)
-     - -0.011 (ECO's reading)
-     - -20.3 (ECO's reading)
+     - GDS, whole sign-off (SIGNOFF FAIL)
+     - -3.2
+     - -0.011
+     - -20.3
      - 0
-     - 0 router
-     - 55,155 logic cells, 7,569 um2
+     - 0 router, 0 DRC
+     - 55,707 cells, 7,593 um2
 
 The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3), *Closing the sign-off misses* (close-1 to eco-5), *Release 1.0*, *Port registers and the grid* (close-4a to eco-7), *Clock slew and the models' insertion* (eco-8), *Release 1.1*, *Power, drop and a repeatable build* (the same layout, rebuilt with pin access at one thread), *Release 1.2*, *A
 rebuild on another processor* (runs of the global route stage alone), *SRAM clock gating* (gate-1 to eco-9),

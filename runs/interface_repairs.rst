@@ -47,8 +47,7 @@ Runs
    * - eco-10
      - 7a3f0ba, on repair-2
      - the timing ECO
-     - routed clean; setup -3.2 ps at SS and hold -20.3 ps at FF once extracted (below); its sign-off was not
-       finished
+     - routed clean; sign-off failed on setup -3.2 ps at SS and hold -20.3 ps at FF (below)
 
 Synthesis gave 51,277 cells, 6,635.2 um2 of standard cells with 6,547 registers. At 52% that netlist's own area
 gives the frozen outline, so the floorplan, the macros, the keep-out, the grid and the drop's feed points are those of
@@ -110,8 +109,11 @@ pin, a net that the ECO had not touched; the ECO destroys that net's wires and r
      - +22.6, +2.8
      - +10.3, +3.3
    * - after the ECO, the ECO's extracted reading
-     - +22.6, +9.6 (sign-off's)
+     - not kept
      - -3.2, -20.3 (eco-10); +0.9, -25.0 (eco-10a)
+   * - sign-off
+     - +22.6, +9.6
+     - -3.2, -20.3 (eco-10)
 
 eco-10 missed exactly where eco-10a had: its hold repair estimated +10.1 ps after 82 buffers, and the routed layout
 read -20.3 ps at ``u_hist.g_lane[1].u_bank1.u_macro/wdata_in[11]``, -17.9 ps at the same pin of bank 0 and -16.4 ps
@@ -138,5 +140,24 @@ has to share that buffer out by place, one for the SRAM gates that lie together,
 split.
 Detailed routing also changed the length of 966 of the 978 clock nets (``FLW-0769``), which was not separated here.
 The setup misses (-3.2 ps at ``u_msg.read_data[17]``, -2.8 and -2.0 ps at multiplier registers) are of the same
-size as the ECO's own change. The base layout repair-2 itself met both before the ECO. Sign-off was not run on
-eco-10 to the end, and the release build stopped there.
+size as the ECO's own change. The base layout repair-2 itself met both before the ECO.
+
+Sign-off
+--------
+
+The clean clone's ``make signoff`` at 7a3f0ba ran the ECO, wrote the views and ran sign-off on eco-10:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed, 278 s
+           fail setup/func/SS: -0.003163 ns (at least 0), u_msg.coef_address[2]$_DFFE_PP_/QN to u_msg.read_data[17]$_DFF_P_/D; 5 of 14664 endpoints miss, by 0.01083 ns in all
+           fail hold/func/FF: -0.020319 ns (at least 0), u_hist.g_lane[1].u_lane.sum4[11]$_DFF_P_/QN to u_hist.g_lane[1].u_bank1.u_macro/wdata_in[11]; 302 of 14664 endpoints miss, by 1.957 ns in all
+   SIGNOFF FAIL anchovy_arc (not signed off): 27 passed; failed: slack, rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` failed because the committed views are release 1.3's, and ``record`` on the slack and on 378,051 um of
+wire against 350,546 um. Every other check passed, among them the bench with ``quiet_windows`` (15 of 15 items),
+gate-level simulation, equivalence, coverage (99.8% of lines, 99.4% of branches), mutants (100% and 90%), DRC, LVS,
+the grid and the drop (2.11% at worst, ``VDDA``). ``block_power_mw`` was 62.23 mW and ``power_mw`` 121.03 mW, the
+clock slew 48.0 ps at TT, the port registers within 23.4 ps of the mean arrival, the die 253.152 x 131.760 um. The
+views were not committed, and the project's own checks of that run were stopped before they ended when the session
+closed.

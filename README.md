@@ -22,10 +22,13 @@ ranging controller and the look-ahead buffer at the ports (`doc/plan.rst`, RTL f
 the outline fixed at RTL freeze, 253.152 x 131.760 um, where release 1.3's had followed the synthesised area.
 
 **The repaired RTL has no signed-off layout.** Its layout, run repair-2 with its timing ECO eco-10 (commit 7a3f0ba,
-run record *Interface repairs on the frozen outline*), routed clean, but the ECO's own extracted reading after routing
-is setup -3.2 ps at SS and hold -20.3 ps at FF, at the inputs of histogram lane 1's register files; before the ECO the
-routed layout read +10.3 ps and +3.3 ps. Its sign-off was not run to the end, so the committed views, the hand-off
-documents and the figures below are release 1.3's, built from the RTL before the repairs. `signoff/pending` holds one
+run record *Interface repairs on the frozen outline*), routed clean, and `make signoff` of a clean clone gave SIGNOFF
+FAIL with 27 checks passed: hold misses by 20.3 ps at FF at the inputs of histogram lane 1's register files (302
+endpoints) and setup by 3.2 ps at SS, where the routed layout read +3.3 ps and +10.3 ps before the ECO; `rebuilt`
+failed since the committed views are release 1.3's, and `record` on the moved slack and wire length. Every other
+check passed, the new bench runs, gate-level simulation, equivalence, DRC, LVS and the drop among them, with
+`block_power_mw` 62.23 mW. The committed views, the hand-off documents and the figures below are therefore release
+1.3's, built from the RTL before the repairs. `signoff/pending` holds one
 row of the project's own, the surviving gating mutant, which sign-off does not fail.
 
 ## Targets and results
@@ -86,8 +89,8 @@ the run table and the records of the runs.
 After release 1.3 the RTL took three repairs at the ports, each shown by a bench run that fails on release 1.3's RTL,
 and the flow came back to the frozen outline. A clean clone built the repaired RTL from an empty build folder with
 `make signoff` (repair-1 at d0923c2, stopped in the clock tree; repair-2 at 6a158df, routed; the ECO at d0b5562,
-87fbaa7 and 7a3f0ba). The ECO, eco-10, misses hold at FF and setup at SS by its own reading, and no sign-off of it was
-finished, so there is no release after 1.3 (run record *Interface repairs on the frozen outline*).
+87fbaa7 and 7a3f0ba). Sign-off of the ECO's layout, eco-10, failed on hold at FF and setup at SS, so there is no
+release after 1.3 (run record *Interface repairs on the frozen outline*).
 
 Release 1.3 gates the SRAM clocks (run record *SRAM clock gating*), with the layout of run gate-3 with eco-9. A clean
 clone of commit de5c371 ran `make signoff` from an empty build folder in 12,758 s on 15 processors (AMD EPYC,
@@ -114,9 +117,9 @@ skew and the power and drop analysis (run record *Release 1.0*).
 
 ## Open items
 
-- The repaired RTL is not signed off. eco-10 reads hold -20.3 ps at FF at histogram lane 1's register files and setup
-  -3.2 ps at SS after routing, where the routed layout read +3.3 ps and +10.3 ps before the ECO. The ECO's hold repair
-  saw no miss there. The ECO's clock slew step moved 14 SRAM gate clock pins of the shared SRAM clock group, spread
+- The repaired RTL is not signed off. Sign-off of eco-10 reads hold -20.3 ps at FF at histogram lane 1's register
+  files and setup -3.2 ps at SS, where the routed layout read +3.3 ps and +10.3 ps before the ECO. The ECO's hold
+  repair saw no miss there. The ECO's clock slew step moved 14 SRAM gate clock pins of the shared SRAM clock group, spread
   over the histogram lanes, onto one new buffer at their centre, whose delay of 73.8 ps at FF makes lane 1's SRAM
   clocks late (run record *Interface repairs on the frozen outline*). The group's slew at TT was 57.9 to 62.1 ps
   before the ECO (limit 60 ps), so the clock tree hook must share the group's buffer out by place, and the layout be
