@@ -145,6 +145,10 @@ size as the ECO's own change. The base layout repair-2 itself met both before th
 Sign-off
 --------
 
+.. image:: pictures/eco-10.png
+
+Run repair-2 with eco-10 (``flow/picture.py``), on the frozen outline: the floorplan, macros and grid of release 1.2.
+
 The clean clone's ``make signoff`` at 7a3f0ba ran the ECO, wrote the views and ran sign-off on eco-10:
 
 .. code-block:: text
