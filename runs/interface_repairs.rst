@@ -163,5 +163,7 @@ wire against 350,546 um. Every other check passed, among them the bench with ``q
 gate-level simulation, equivalence, coverage (99.8% of lines, 99.4% of branches), mutants (100% and 90%), DRC, LVS,
 the grid and the drop (2.11% at worst, ``VDDA``). ``block_power_mw`` was 62.23 mW and ``power_mw`` 121.03 mW, the
 clock slew 48.0 ps at TT, the port registers within 23.4 ps of the mean arrival, the die 253.152 x 131.760 um. The
-views were not committed, and the project's own checks of that run were stopped before they ended when the session
-closed.
+views were not committed. The project's own checks then ran in the same ``make signoff``: scan shift, the four-state
+simulation, the layout targets, the PHY's currents, the abstract's check and the models' arcs passed, and every
+planted fault was rejected; the shift timing with ``scan_en`` free failed on the same hold miss at FF (-20.3 ps), so
+``make signoff`` exited 2.
