@@ -46,7 +46,12 @@ if {[llength $leaf_buffers] == 0} {
 # driven from the tree two levels above that buffer, since the longer wire and the SRAM's pin load
 # make up for the level skipped. SRAMs farther than 10 um from any, such as the histogram pairs
 # among the gated lanes, share one more buffer driven from two levels higher still, as their
-# wires are long.
+# wires are long. They share it by place: an SRAM joins the first group of its tap whose clock pins,
+# with its own, span at most 60 um in x and y together, and else starts a group. On the frozen
+# outline one group held seven histogram register files, their clock pins 88.9 um apart in x and
+# y together, and look-ahead pair 0's high half 40 um further east; the clock pins of the 14 SRAM
+# gates that then hung on its buffer read 57.9 to 62.1 ps of clock slew at TT (limit 60 ps). By
+# this rule each row of histogram register files gets a buffer of its own.
 proc sta_pins {iterms} {
   set pins {}
   foreach iterm $iterms {
@@ -66,7 +71,9 @@ foreach iterm $::sram_clock_pins {
   dict lappend sram_pins [$iterm getInst] $iterm
 }
 set far_limit [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set group_span [expr {60 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set near {}
+# each far group: its tap, its members and the box of their clock pins
 set far_groups {}
 dict for {sram iterms} $sram_pins {
   set x 0
@@ -88,7 +95,24 @@ dict for {sram iterms} $sram_pins {
   set name [string map {. _ \\ "" [ "" ] ""} [$sram getName]]
   if {$best > $far_limit} {
     set tap [lindex $nearest 1]
-    dict lappend far_groups $tap [list $iterms $name $x $y]
+    set member [list $iterms $name $x $y]
+    set joined 0
+    for {set index 0} {$index < [llength $far_groups]} {incr index} {
+      lassign [lindex $far_groups $index] group_tap members box
+      lassign $box x_min y_min x_max y_max
+      set x_min [expr {min($x_min, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_max [expr {max($y_max, $y)}]
+      if {$group_tap eq $tap && ($x_max - $x_min) + ($y_max - $y_min) <= $group_span} {
+        lset far_groups $index [list $tap [linsert $members end $member] [list $x_min $y_min $x_max $y_max]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend far_groups [list $tap [list $member] [list $x $y $x $y]]
+    }
   } else {
     set tap [lindex $nearest 0]
     lappend near [list $iterms $name $x $y]
@@ -106,7 +130,8 @@ foreach sram $near {
   buffer_clock_pins $iterms BUFx4_ASAP7_75t_R $name $x $y
 }
 set group 0
-dict for {tap members} $far_groups {
+foreach far_group $far_groups {
+  lassign $far_group tap members box
   set all {}
   set x 0
   set y 0
@@ -121,7 +146,9 @@ dict for {tap members} $far_groups {
     lassign $member iterms name sram_x sram_y
     buffer_clock_pins $iterms BUFx4_ASAP7_75t_R $name $sram_x $sram_y
   }
-  utl::info FLW 746 "[llength $members] SRAMs share a clock buffer from [$tap getName]"
+  lassign $box x_min y_min x_max y_max
+  utl::info FLW 746 [format "%d SRAMs share a clock buffer from %s, their clock pins %.1f um apart in x and y together" \
+    [llength $members] [$tap getName] [expr {double($x_max - $x_min + $y_max - $y_min) / $dbu}]]
   incr group
 }
 
