@@ -197,6 +197,88 @@ dict for {leaf_name iterms} $leaves {
 }
 utl::info FLW 784 "clock slew: $split_index leaves split"
 
+# parasitics of the split nets
+# The split nets have no global routes yet, and the base layout's extracted parasitics of a split leaf and its parent
+# lack the moved pins and the new branch, so the resizer read them as pins without wire. On eco-10 its hold repair then
+# estimated +10.1 ps where the routed layout read -20.3 ps, and on repair-3 the split put the look-ahead's output
+# gate 32 ps early at FF and the coefficient SRAM's clock 30 ps early, so that the hold repair added 390 buffers for
+# misses that the base layout did not have, and the global route of the patch overflowed. So every net is estimated
+# from placement, and the base layout's extraction is read again over the estimates without the split nets, which
+# keep theirs. A probe on repair-3 showed that estimating from the global routes, after routing the split nets
+# globally, still left them without wire (FLW-0797).
+proc wire_capacitance {net_name} {
+  utl::teeStringBegin
+  report_net -digits 4 $net_name
+  set report [utl::teeStringEnd]
+  if {![regexp {Wire capacitance: ([0-9.]+)} $report -> wire]} {
+    utl::error FLW 795 "no wire capacitance reported for $net_name"
+  }
+  return $wire
+}
+
+proc write_spef_without {source target names} {
+  set wanted {}
+  foreach name $names {
+    dict set wanted [string map {\\ ""} $name] 1
+  }
+  set in [open $source]
+  set out [open $target w]
+  set ids {}
+  set found {}
+  set skipping 0
+  while {[gets $in line] >= 0} {
+    if {$skipping} {
+      if {$line eq "*END"} {
+        set skipping 0
+      }
+      continue
+    }
+    if {[regexp {^\*D_NET (\S+)} $line -> id] && [dict exists $ids $id]} {
+      set skipping 1
+      continue
+    }
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name] && [dict exists $wanted [string map {\\ ""} $name]]} {
+      dict set ids $id 1
+      lappend found [string map {\\ ""} $name]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  foreach name [dict keys $wanted] {
+    if {$name ni $found} {
+      utl::error FLW 796 "$name is not in the name map of $source"
+    }
+  }
+}
+
+if {$split_index > 0} {
+  set extracted {}
+  dict for {name net} $split_nets {
+    if {[string match clknet_eco_slew_* $name]} {
+      continue
+    }
+    lappend extracted $name
+  }
+  estimate_parasitics -placement
+  set unsplit $::env(OBJECTS_DIR)/eco_unsplit.spef
+  write_spef_without $::env(ECO_SPEF) $unsplit $extracted
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $unsplit
+  }
+  set ::clock_tree_built 1
+  source $::env(REPAIR_SDC)
+  est::set_parasitics_src global_routing
+  dict for {name net} $split_nets {
+    set wire [wire_capacitance $name]
+    if {$wire <= 0} {
+      utl::error FLW 797 "split clock net $name reads no wire after the estimate"
+    }
+    utl::info FLW 798 "clock slew: $name estimated from placement, $wire fF of wire"
+  }
+  report_corners "eco after clock split"
+}
+
 # clock network
 # Nets and cells from the clock port down through buffers and clock gates. None of them may change
 # in the repair, so they are dont_touch during it and compared after it.
