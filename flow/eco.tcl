@@ -202,10 +202,12 @@ utl::info FLW 784 "clock slew: $split_index leaves split"
 # lack the moved pins and the new branch, so the resizer read them as pins without wire. On eco-10 its hold repair then
 # estimated +10.1 ps where the routed layout read -20.3 ps, and on repair-3 the split put the look-ahead's output
 # gate 32 ps early at FF and the coefficient SRAM's clock 30 ps early, so that the hold repair added 390 buffers for
-# misses that the base layout did not have, and the global route of the patch overflowed. So every net is estimated
-# from placement, and the base layout's extraction is read again over the estimates without the split nets, which
-# keep theirs. A probe on repair-3 showed that estimating from the global routes, after routing the split nets
-# globally, still left them without wire (FLW-0797).
+# misses that the base layout did not have, and the global route of the patch overflowed. So the split nets take
+# their estimates from placement, written as SPEF for each corner, and each corner reads the base layout's
+# extraction with those nets in place of the extracted ones. Reading a SPEF for a corner replaces all of that
+# corner's parasitics, so the two are merged into one file a corner. Probes on repair-3 showed the split nets left
+# without wire when estimated from global routes after routing them globally, and when estimated from placement and
+# then overwritten by a SPEF without them (FLW-0797).
 proc wire_capacitance {net_name} {
   utl::teeStringBegin
   report_net -digits 4 $net_name
@@ -252,24 +254,76 @@ proc write_spef_without {source target names} {
   }
 }
 
-if {$split_index > 0} {
-  set extracted {}
-  dict for {name net} $split_nets {
-    if {[string match clknet_eco_slew_* $name]} {
+# the D_NET sections of the named nets in an estimate SPEF (femtofarads and kilohms), in picofarads and ohms
+proc estimated_sections {source names} {
+  set in [open $source]
+  set text [read $in]
+  close $in
+  foreach {unit value} {C_UNIT "1 FF" R_UNIT "1 KOHM"} {
+    if {![regexp "\\*$unit $value\n" $text]} {
+      utl::error FLW 799 "$source does not give *$unit $value"
+    }
+  }
+  set sections ""
+  set found {}
+  set section ""
+  set part ""
+  foreach line [split $text \n] {
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
+      if {[string map {\\ ""} $name] in $names} {
+        set section [format "*D_NET %s %g" $name [expr {$total * 1e-3}]]
+        lappend found [string map {\\ ""} $name]
+        set part ""
+      }
       continue
     }
-    lappend extracted $name
+    if {$section eq ""} {
+      continue
+    }
+    if {$line eq "*END"} {
+      append sections $section \n *END \n\n
+      set section ""
+      continue
+    }
+    if {[regexp {^\*(CONN|CAP|RES)$} $line -> part]} {
+      append section \n $line
+      continue
+    }
+    set fields [split $line]
+    if {$part eq "CAP"} {
+      lset fields end [format %g [expr {[lindex $fields end] * 1e-3}]]
+    } elseif {$part eq "RES"} {
+      lset fields end [format %g [expr {[lindex $fields end] * 1e3}]]
+    }
+    append section \n [join $fields]
   }
-  estimate_parasitics -placement
+  foreach name $names {
+    if {$name ni $found} {
+      utl::error FLW 800 "$name has no estimate in $source"
+    }
+  }
+  return $sections
+}
+
+if {$split_index > 0} {
+  set names [lmap name [dict keys $split_nets] {string map {\\ ""} $name}]
+  set extracted [lsearch -all -inline -not $names clknet_eco_slew_*]
+  set estimate $::env(OBJECTS_DIR)/eco_split
+  estimate_parasitics -placement -spef_file $estimate.spef
   set unsplit $::env(OBJECTS_DIR)/eco_unsplit.spef
   write_spef_without $::env(ECO_SPEF) $unsplit $extracted
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $unsplit
+    set merged $::env(OBJECTS_DIR)/eco_merged_$corner.spef
+    file copy -force $unsplit $merged
+    set out [open $merged a]
+    puts $out [estimated_sections ${estimate}_$corner.spef $names]
+    close $out
+    read_spef -corner $corner $merged
   }
   set ::clock_tree_built 1
   source $::env(REPAIR_SDC)
   est::set_parasitics_src global_routing
-  dict for {name net} $split_nets {
+  foreach name [dict keys $split_nets] {
     set wire [wire_capacitance $name]
     if {$wire <= 0} {
       utl::error FLW 797 "split clock net $name reads no wire after the estimate"
