@@ -134,9 +134,13 @@ set_dont_use [get_lib_cells {*/*DFF* */SDF* */DHL* */DLL* */ICG*}]
 # clock slew
 # Clock pins that read over the margin at TT on the base layout (flow/clock_slew.tcl) leave their leaf. Their
 # leaf's driver reached them over a long wire: on close-5 the look-ahead's gated leaf ran 40 um west to three flops
-# of out_entry, whose clock pins read 62.2 ps at TT (limit 60 ps). They get a leaf buffer of their own, of the
-# same master as that driver, fed from the driver's input net and placed at their centre, so that they keep the
-# tree's depth. This is the one planned change to the clock network; the nets that it touches are routed again.
+# of out_entry, whose clock pins read 62.2 ps at TT (limit 60 ps). Pins of one leaf within 20 um of each other get a
+# buffer of their own, of the same master as the leaf's driver, fed from the leaf and placed halfway between the
+# driver and their centre, so that it repeats the long wire. It was fed from the driver's input net at the pins'
+# centre before, to keep the tree's depth; on repair-3 that hung the coefficient SRAM gate's 154 um branch on the
+# register tree's root and put the look-ahead's output gate and the read gate, 67 um apart, on one buffer, and once
+# estimated the ECO read setup -15.7 ps at SS and hold -27.7 ps at FF, against +14.6 and -3.3 before it. This is the
+# one planned change to the clock network; the nets that it touches are routed again.
 set split_nets {}
 set leaves {}
 set channel [open $::env(ECO_CLOCK_SLEW)]
@@ -155,6 +159,11 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set split_index 0
+set group_limit [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 dict for {leaf_name iterms} $leaves {
   set leaf [$block findNet $leaf_name]
   set driver NULL
@@ -166,36 +175,55 @@ dict for {leaf_name iterms} $leaves {
   if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
     utl::error FLW 782 "clock net $leaf_name is not driven by a clock buffer"
   }
-  set parent [[$driver findITerm A] getNet]
-  set x 0
-  set y 0
+  # pins within the limit of a group's first pin join it
+  set groups {}
   foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [inst_centre [$iterm getInst]] x y
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [inst_centre [[lindex $groups $index 0] getInst]] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_limit} {
+        lset groups $index [linsert [lindex $groups $index] end $iterm]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $iterm]
+    }
   }
-  set count [llength $iterms]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_slew_$split_index]
-  set net [odb::dbNet_create $block clknet_eco_slew_$split_index]
-  $net setSigType CLOCK
-  if {[$leaf getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule [$leaf getNonDefaultRule]
+  lassign [inst_centre $driver] driver_x driver_y
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [inst_centre [$iterm getInst]] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set count [llength $group]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_slew_$split_index]
+    set net [odb::dbNet_create $block clknet_eco_slew_$split_index]
+    $net setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule [$leaf getNonDefaultRule]
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {($driver_x + $x / $count) / 2}] [expr {($driver_y + $y / $count) / 2}]
+    $buffer setPlacementStatus PLACED
+    foreach changed [list $leaf $net] {
+      dict set split_nets [$changed getName] $changed
+    }
+    utl::info FLW 783 "clock slew: $count pins of $leaf_name get [$buffer getName] ([[$driver getMaster] getName]) on it"
+    incr split_index
   }
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $buffer setPlacementStatus PLACED
-  foreach changed [list $parent $leaf $net] {
-    dict set split_nets [$changed getName] $changed
-  }
-  utl::info FLW 783 "clock slew: $count pins of $leaf_name get [$buffer getName] ([[$driver getMaster] getName]) on [$parent getName]"
-  incr split_index
 }
-utl::info FLW 784 "clock slew: $split_index leaves split"
+utl::info FLW 784 "clock slew: $split_index buffers added"
 
 # parasitics of the split nets
 # The split nets have no global routes yet, and the base layout's extracted parasitics of a split leaf and its parent
