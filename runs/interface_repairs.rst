@@ -1,5 +1,5 @@
 Interface repairs on the frozen outline
-======================================
+=======================================
 
 Three rules of *Anchovy-ARC interface* failed at the ports on release 1.3's RTL: a window of old-range words that ended
 as the first new-tag word arrived counted toward the next release, a quiet count above a lowered ``RELEASE`` wrapped
@@ -48,6 +48,27 @@ Runs
      - 7a3f0ba, on repair-2
      - the timing ECO
      - routed clean; sign-off failed on setup -3.2 ps at SS and hold -20.3 ps at FF (below)
+   * - repair-3
+     - 95e22ad, release build, from repair-2's placement
+     - the clock tree to GDS, with the far SRAMs grouped by place
+     - routed clean, setup +14.6 ps at SS and hold -3.3 ps at FF before the ECO (below)
+   * - eco-11a
+     - 95e22ad, on repair-3
+     - the timing ECO
+     - stopped with GRT-0116 after 390 hold buffers (below)
+   * - eco-11b
+     - e5bf9d0, on repair-3
+     - the timing ECO, split nets estimated from placement
+     - stopped with FLW-0797: the split nets still read no wire
+   * - eco-11c
+     - 42bffb6, on repair-3
+     - the timing ECO, split nets' estimates merged into each corner's SPEF
+     - stopped by hand: setup -15.7 ps at SS and hold -27.7 ps at FF once the split was estimated (below)
+   * - eco-11
+     - 6123fcd, on repair-3
+     - the timing ECO, split pins repeated on their own leaf
+     - routed clean; sign-off passed slack (setup +10.0 ps at SS, hold +0.6 ps at FF); SIGNOFF PASS with its views
+       committed (below)
 
 Synthesis gave 51,277 cells, 6,635.2 um2 of standard cells with 6,547 registers. At 52% that netlist's own area
 gives the frozen outline, so the floorplan, the macros, the keep-out, the grid and the drop's feed points are those of
@@ -167,3 +188,142 @@ views were not committed. The project's own checks then ran in the same ``make s
 simulation, the layout targets, the PHY's currents, the abstract's check and the models' arcs passed, and every
 planted fault was rejected; the shift timing with ``scan_en`` free failed on the same hold miss at FF (-20.3 ps), so
 ``make signoff`` exited 2.
+
+repair-3: SRAM groups by place and the ECO's clock split
+--------------------------------------------------------
+
+The clock tree hook now shares the far SRAMs' buffers out by place (``flow/cts_repair.tcl``): an SRAM joins the first
+group of its tap whose clock pins, with its own, span at most 60 um in x and y together. On repair-2's placement the
+one group of eight became four:
+
+.. code-block:: text
+
+   [INFO FLW-0746] 1 SRAMs share a clock buffer from clknet_1_1_0_clk_regs, their clock pins 0.0 um apart in x and y together
+   [INFO FLW-0746] 4 SRAMs share a clock buffer from clknet_1_0_0_clk_regs, their clock pins 56.5 um apart in x and y together
+   [INFO FLW-0746] 3 SRAMs share a clock buffer from clknet_1_0_0_clk_regs, their clock pins 56.5 um apart in x and y together
+   [INFO FLW-0746] 1 SRAMs share a clock buffer from clknet_1_0_0_clk_regs, their clock pins 0.0 um apart in x and y together
+
+The histogram gates hang on their row's buffer (the top row's eight, the bottom row's six), and look-ahead pair 0's
+gate on the lone group of its high half. ``flow/clock_slew.tcl`` on repair-3's routed layout then read 3 of 6,612
+clock pins over the ECO's margin of 57 ps at TT, none of them a histogram gate's: the look-ahead's output gate
+(82.36 ps), the coefficient SRAM's gate (64.04 ps) and the message read gate (58.07 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, SS setup and FF hold (ps)
+     - repair-2
+     - repair-3
+   * - clock tree, after repair (estimate)
+     - +0.2, +10.0
+     - +3.8, +10.0
+   * - global route (estimate)
+     - +19.8, +2.7
+     - +20.3, +4.1
+   * - routed, before the ECO (ECO's reading)
+     - +10.3, +3.3
+     - +14.6, -3.3
+   * - after the ECO's clock split, before repair (ECO's estimate)
+     - not kept
+     - +14.3, -7.6 (eco-11)
+   * - after the ECO, the ECO's extracted reading
+     - -3.2, -20.3 (eco-10)
+     - +10.0, +0.6 (eco-11)
+   * - sign-off
+     - -3.2, -20.3 (eco-10)
+     - +10.0, +0.6 (eco-11)
+
+repair-3 routed with no violations. Its global route had 464,174 um of wire and no overflow.
+
+The ECO's clock split
+~~~~~~~~~~~~~~~~~~~~~
+
+eco-11a stopped in the global route of its patch (``GRT-0116``, congestion) after its hold repair had added 390 buffers,
+mostly at ``u_coef.fetch_data``, whose hold slack on the base layout was about +108 ps at FF. A probe of the ECO's
+session up to its repair (OpenSTA, ``report_checks -path_delay min -format full_clock_expanded`` at FF) showed the
+cause: the split nets had no wire. The clock slew step's new nets have no global routes until the patch is routed,
+and the base layout's extraction of a split leaf and its parent lacks the moved pins, so the resizer read the new
+buffers as driving bare pins. The look-ahead's output gate then arrived 32 ps early and the coefficient SRAM's clock
+30 ps early. eco-10's hold miss had the same origin: its repair estimated +10.1 ps where the routed layout read
+-20.3 ps.
+
+Estimating every net from placement and then reading the base layout's SPEF again left the split nets without wire
+too (eco-11b, stopped by the ECO's own guard ``FLW-0797``, which a probe had seen fire on the bare nets), since reading
+a corner's SPEF replaces all of that corner's parasitics. The ECO now writes the placement estimate as SPEF and merges
+the split nets' sections into each corner's copy of the extraction (``flow/eco.tcl``, parasitics of the split nets):
+
+.. code-block:: text
+
+   [INFO FLW-0798] clock slew: delaynet_7_clk estimated from placement, 9.2458 fF of wire
+   [INFO FLW-0798] clock slew: clknet_leaf_3_clk estimated from placement, 5.3726 fF of wire
+   [INFO FLW-0798] clock slew: clknet_eco_slew_0 estimated from placement, 11.4743 fF of wire
+   [INFO FLW-0798] clock slew: clknet_0_clk_regs estimated from placement, 27.4563 fF of wire
+   [INFO FLW-0798] clock slew: clknet_1_1_0_clk_regs estimated from placement, 7.8453 fF of wire
+   [INFO FLW-0798] clock slew: clknet_eco_slew_1 estimated from placement, 0.1135 fF of wire
+   [INFO FLW-0761] eco after clock split: setup -15.7 ps at slow, hold 11.3 ps at slow and -27.7 ps at fast, setup tns -135.0 ps
+
+Once estimated, eco-11c's split read setup -15.7 ps at SS and hold -27.7 ps at FF, and its hold repair found 738
+endpoints. The step had fed each new buffer from the parent of the split leaf, so that the tree kept its depth: the
+coefficient SRAM gate's 154 um branch then hung on the register tree's root net, which drove 15.4 fF in all
+before and 27.5 fF of wire alone after it, and delayed every register, and the output gate and the read gate, 67 um
+apart, shared one buffer. eco-11c was stopped. In eco-11 pins of a leaf within 20 um of each other get a repeater on their own leaf, of the leaf driver's
+master, halfway between the driver and their centre:
+
+.. code-block:: text
+
+   [INFO FLW-0783] clock slew: 1 pins of clknet_leaf_3_clk get clkbuf_eco_slew_0 (BUFx8_ASAP7_75t_R) on it
+   [INFO FLW-0783] clock slew: 1 pins of clknet_leaf_3_clk get clkbuf_eco_slew_1 (BUFx8_ASAP7_75t_R) on it
+   [INFO FLW-0783] clock slew: 1 pins of clknet_1_1_0_clk_regs get clkbuf_eco_slew_2 (BUFx12_ASAP7_75t_R) on it
+   [INFO FLW-0784] clock slew: 3 buffers added
+   [INFO FLW-0798] clock slew: clknet_leaf_3_clk estimated from placement, 10.2706 fF of wire
+   [INFO FLW-0798] clock slew: clknet_eco_slew_0 estimated from placement, 4.0559 fF of wire
+   [INFO FLW-0798] clock slew: clknet_eco_slew_1 estimated from placement, 2.1823 fF of wire
+   [INFO FLW-0798] clock slew: clknet_1_1_0_clk_regs estimated from placement, 10.5031 fF of wire
+   [INFO FLW-0798] clock slew: clknet_eco_slew_2 estimated from placement, 8.4415 fF of wire
+   [INFO FLW-0761] eco after clock split: setup 14.3 ps at slow, hold 2.6 ps at slow and -7.6 ps at fast, setup tns 0.0 ps
+
+eco-11's hold repair then inserted 370 buffers, most of them at the write data inputs of the coefficient SRAM, whose
+clock the repeater delays, and swapped the Vt of 2 cells. The patch routed with no violations after one restart for
+``DRT-1231`` on a scan enable pin that the ECO had not touched (``FLW-0767``); 978 clock nets changed length in
+detailed routing. The ECO's extracted reading after routing, setup +10.0 ps at SS and hold +0.6 ps at FF, equals
+sign-off's.
+
+Sign-off of repair-3 with eco-11
+--------------------------------
+
+.. image:: pictures/eco-11.png
+
+Run repair-3 with eco-11 (``flow/picture.py`` on the ECO's database), on the frozen outline: the floorplan, macros and
+grid of release 1.2.
+
+``make signoff`` in the clean clone at 6123fcd ran the ECO, wrote the views and ran sign-off:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 180 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail wire_length_um: 3.7601e+05, recorded as 3.5055e+05 (within 7.01e+03)
+   SIGNOFF FAIL anchovy_arc (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` failed because the committed views were release 1.3's. Every other check passed: the bench with
+``quiet_windows`` (15 of 15 items), gate-level simulation, equivalence, coverage (99.8% of lines, 99.4% of branches),
+mutants (100% and 90%), DRC, LVS, the grid and the drop (2.11% at worst, ``VDDA``). ``block_power_mw`` was 62.21 mW
+and ``power_mw`` 121.01 mW, the clock slew 48.1 ps at TT, the port registers within 19.4 ps of the mean arrival, the
+die 253.152 x 131.760 um, 376,008 um of wire. The project's own checks ran in the same ``make signoff`` and passed:
+scan shift over the eight chains, the four-state simulation, the layout targets, the shift timing with ``scan_en`` free
+(hold +0.6 ps at FF), the PHY's currents, the abstract's check and the models' arcs (the output hold arc at FF 9.53 ps
+apart, tolerance 10 ps); every planted fault was rejected.
+
+``make views-commit`` in that build then copied the abstract and the timing models into ``views/`` (commit e6189ae),
+and ``signoff run --record`` in the same build at that commit gave:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   SIGNOFF PASS anchovy_arc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It wrote ``runs/signoff.csv`` with the new figures.
+
+The build was not one run from an empty folder: the clean clone ran synthesis to placement at d0923c2 (repair-1), the
+clock tree to GDS at 6a158df (repair-2) and again at 95e22ad (repair-3), and the ECO at each of the commits above, each
+stage rerun because its inputs' content had changed. No full rebuild of the final commit from an empty folder has run.
