@@ -106,15 +106,21 @@ ones just built.
 Runs
 ----
 
-The views in ``views/`` were built from the ECO's database of run gate-3 with eco-9 (commit de5c371), by the release
-1.3 build, a clean clone that ran the whole flow from an empty build folder on a machine with 15 processors (AMD EPYC,
-family 25 model 1, no AVX-512). ``make check-abstract`` and ``make check-model-arcs`` passed on them in that build
-(run record *Release 1.3*). A rebuild is not assured to give the same files: one pin's access point in OpenROAD's pin
-access follows the process's addresses and environment, and a build of release 1.2's flow on a second machine (AMD
-EPYC, family 25 model 17, with AVX-512) gave a layout whose models differed from the committed ones in 171 to 178
-entries (setup 2.7 ps lower at SS, hold 1.2 ps lower at FF, the ``clk`` pin's capacitance 13.15 fF against 14.48 fF),
-so ``rebuilt`` failed there. The committed views are those of the release run's own build (run record *A rebuild on
-another processor*).
+The copies in ``views/`` are those of the release 1.4 build, built from the ECO's database of run repair-3 with eco-11.
+Run repair-3 ran the base flow from the clock tree to GDS at commit 95e22ad, on the placement of run repair-1
+(synthesis to placement at commit d0923c2), and eco-11 is its timing ECO at commit 6123fcd. The build was a clean
+clone that ran the whole flow from an empty build folder with ``NUM_CORES`` = 8 on a machine with 15 processors (AMD
+EPYC, family 25 model 1, no AVX-512). ``make check-abstract`` (23 M9 straps each of ``VDD`` and ``VSS``, 4 of
+``VDDA``, none of the 1,319 reserved M7 tracks blocked) and ``make check-model-arcs`` passed on these views in that
+build. That build's ``make signoff`` compared them with the copies then in ``views/``, which were the previous
+release's, and failed ``rebuilt``. With these copies committed (commit e6189ae), ``signoff run --record`` in the same
+build passed ``rebuilt`` and gave SIGNOFF PASS (run record *Interface repairs on the frozen outline*).
+
+A rebuild is not assured to give the same files: one pin's access point in OpenROAD's pin access follows the process's
+addresses and environment, and a build of release 1.2's flow on a second machine (AMD EPYC, family 25 model 17, with
+AVX-512) gave a layout whose models differed from that release's views in 171 to 178 entries (setup 2.7 ps lower at SS,
+hold 1.2 ps lower at FF, the ``clk`` pin's capacitance 13.15 fF against 14.48 fF), so ``rebuilt`` failed there (run
+record *A rebuild on another processor*).
 
 ``write_timing_model`` ranks the clock's sinks by their whole latency, the PHY's 120 ps behind its clock pin included,
 but writes only the tree's delay to the sink that it picked. Where the PHY is the latest sink (TT and FF), the greatest
@@ -127,7 +133,7 @@ and output delay on ``smp_data[0]`` and ``out_data[0]``, 11.52 fF on the output,
 two differ by more than 10 ps. ``make test-check-model-arcs`` shows that it rejects a model whose setup tables for
 ``smp_data[0]`` are doubled. The flat insertion is read with the same ``report_clock_latency`` command that writes the
 model's, so for the insertion the check shows that each model was written from its own corner and the layout's
-parasitics, not a second reading. On gate-3 with eco-9, in the release 1.3 build:
+parasitics, not a second reading. On repair-3 with eco-11, in the release 1.4 build:
 
 .. list-table::
    :header-rows: 1
@@ -138,31 +144,32 @@ parasitics, not a second reading. On gate-3 with eco-9, in the release 1.3 build
      - TT
      - FF
    * - ``smp_data[0]`` setup slack
-     - 967.02, 967.02
-     - 918.82, 918.82
-     - 887.77, 887.77
+     - 1002.33, 1002.33
+     - 945.67, 945.67
+     - 907.97, 907.97
    * - ``smp_data[0]`` hold slack
      -
      -
-     - -59.40, -59.40
+     - -79.28, -79.28
    * - ``out_data[0]`` setup slack
-     - 132.64, 133.05
-     - 324.51, 324.91
-     - 433.27, 433.69
+     - 108.52, 109.03
+     - 310.02, 310.55
+     - 423.55, 424.11
    * - ``out_data[0]`` hold slack
      -
      -
-     - 410.16, 419.14
+     - 418.99, 428.52
    * - ``clk`` insertion, least
-     - 318.67, 318.67
-     - 226.34, 226.34
-     - 172.92, 172.92
+     - 356.70, 356.70
+     - 252.32, 252.32
+     - 187.61, 187.61
    * - ``clk`` insertion, greatest
-     - 419.09, 419.09
-     - 318.00, 318.00
-     - 274.43, 274.43
+     - 453.73, 453.73
+     - 334.03, 334.03
+     - 287.35, 287.35
 
-On close-5 with eco-8 the greatest insertion was a register at SS and the PHY's internal clock at TT and FF; which
-sink it is on gate-3 was not read. The output hold arc at FF is
-9.0 ps optimistic, because the model keeps one clock-to-output arc, the latest. The models rest on typical SRAM
+The greatest insertion is a register at SS (``u_eq.tag_c1[1]``), and the PHY's internal clock at TT and FF, 214.03 ps
+and 167.35 ps to its clock pin and 120 ps behind it. The least is a register at SS and the clock pin of look-ahead SRAM
+``u_lookahead.g_pair[0].u_low`` at TT and FF. The output hold arc at FF is 9.5 ps optimistic, because the model keeps
+one clock-to-output arc, the latest. The models rest on typical SRAM
 figures, so their SS and FF figures are estimates.

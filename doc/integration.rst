@@ -7,10 +7,13 @@ front-end control PHY (``u_phy``) and drives its own front end. The views are de
 views*, and the behaviour at the ports in *Anchovy-ARC interface*. This document gives what the chip must provide
 around each instance.
 
-Figures that come from a layout are those of run close-5 with eco-8 (base flow at commit 084cc4f, ECO at 933f899), and of the views that
-``make views`` builds from its routed database. Figures fixed by the specification are marked as such (*Anchovy-ARC
-plan*, section *Targets*). Paths through the SRAMs and the PHY rest on typical-only or hand-written views, so every
-timing and power figure below is an estimate.
+Figures that come from a layout are those of run repair-3 with its timing ECO eco-11, and of the views that
+``make views`` builds from the ECO's routed database. Run repair-3 built the clock tree, routing and finish at commit
+95e22ad on the placement of run repair-1 (synthesis to placement at commit d0923c2), and eco-11 is the ECO at commit
+6123fcd. Both ran in the release 1.4 build, a clean clone that ran the flow from an empty build folder. The floorplan,
+pin placement and power grid are those of run repair-1, which repair-3 keeps. Figures fixed by the specification are
+marked as such (*Anchovy-ARC plan*, section *Targets*). Paths through the SRAMs and the PHY rest on typical-only or
+hand-written views, so every timing and power figure below is an estimate.
 
 Placement
 ---------
@@ -26,7 +29,7 @@ Both instances are placed in R0, with the block's north edge toward the die's no
      - Source
    * - Size
      - 253.152 x 131.760 um, 33,355.3 um\ :sup:`2`
-     - RTL freeze (commit 9ebab7f), floorplan of run close-5 with eco-8
+     - RTL freeze (commit 9ebab7f), abstract of run repair-3 with eco-11
    * - Orientation
      - R0 only
      - Track grid and the PHY's views, see `Orientation`_
@@ -35,10 +38,10 @@ Both instances are placed in R0, with the block's north edge toward the die's no
      - ASAP7 track grid
    * - Signal pins
      - 0.024 um wide, M4 on the west and east edges, M5 on the south and north edges
-     - Abstract of run close-5 with eco-8
+     - Abstract of run repair-3 with eco-11
    * - Supply pins
      - M9 straps, see `Power`_
-     - Abstract of run close-5 with eco-8
+     - Abstract of run repair-3 with eco-11
 
 The block's tracks start at the platform's offsets from its own origin. With the origin above, its M4 and M5 pins lie
 on the chip's M4 and M5 tracks and its reserved M7 tracks on the chip's M7 tracks.
@@ -80,37 +83,37 @@ Pins lie in the regions below, in block coordinates. Their exact positions are i
      - Sample transport
      - ``smp_valid``, ``smp_data[51:0]``
      - y 2.160 to 69.120, M4
-     - Floorplan of run close-5 with eco-8
+     - Pin placement of run repair-1
    * - East
      - Downconverter
      - ``out_valid``, ``out_data[63:0]``, ``out_range[5:0]``
      - y 2.160 to 82.080, M4
-     - Floorplan of run close-5 with eco-8
+     - Pin placement of run repair-1
    * - South
      - Message fabric
      - ``msg_in_valid``, ``msg_in_data[63:0]``, ``msg_in_ready``
      - x 2.160 to 54.000, M5
-     - Floorplan of run close-5 with eco-8
+     - Pin placement of run repair-1
    * - South
      - Message fabric
      - ``msg_out_valid``, ``msg_out_data[63:0]``, ``msg_out_ready``
      - x 75.040 to 122.576, M5
-     - Floorplan of run close-5 with eco-8
+     - Pin placement of run repair-1
    * - South
      - Clock and reset
      - ``clk``, ``rst_n``
      - x 124.576 to 128.576, M5
-     - Floorplan of run close-5 with eco-8
+     - Pin placement of run repair-1
    * - South
      - Test
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - x 130.576 to 166.576, M5
-     - Floorplan of run close-5 with eco-8
+     - Pin placement of run repair-1
    * - North
      - Front end
      - ``fe_ser_clk``, ``fe_ser_data``, ``fe_ser_frame``, ``fe_ser_settled``
      - x 140.736 to 143.064, M5
-     - Floorplan of run close-5 with eco-8
+     - Abstract of run repair-3 with eco-11
 
 The PHY lies flush with the block's north edge, and each ``fe_ser_*`` port sits directly on the PHY's serial pin of the
 same name. The block adds no wire to these four lines.
@@ -128,22 +131,22 @@ same name. The block adds no wire to these four lines.
      - out
      - 140.736 to 140.760
      - 131.280 to 131.760
-     - Floorplan of run close-5 with eco-8
+     - Abstract of run repair-3 with eco-11
    * - ``fe_ser_data``
      - out
      - 141.504 to 141.528
      - 131.280 to 131.760
-     - Floorplan of run close-5 with eco-8
+     - Abstract of run repair-3 with eco-11
    * - ``fe_ser_frame``
      - out
      - 142.272 to 142.296
      - 131.280 to 131.760
-     - Floorplan of run close-5 with eco-8
+     - Abstract of run repair-3 with eco-11
    * - ``fe_ser_settled``
      - in
      - 143.040 to 143.064
      - 131.280 to 131.760
-     - Floorplan of run close-5 with eco-8
+     - Abstract of run repair-3 with eco-11
 
 Clock
 -----
@@ -162,24 +165,24 @@ synchronizes the front end's settled line itself.
      - FF
      - Source
    * - Insertion at ``clk``, least to greatest (rise)
-     - 337.3 to 446.9
-     - 241.5 to 339.2
-     - 185.8 to 291.0
-     - Timing models of run close-5 with eco-8
+     - 356.7 to 453.7
+     - 252.3 to 334.0
+     - 187.6 to 287.4
+     - Timing models of run repair-3 with eco-11
    * - Mean arrival at the registers
-     - 452.0
-     - 316.8
-     - 240.0
-     - Sign-off of run close-5 with eco-8
+     - 456.2
+     - 318.4
+     - 240.6
+     - Sign-off of run repair-3 with eco-11
    * - Registers on port paths, farthest from the mean
-     - 24.6
-     - 16.7
-     - 19.0
-     - Sign-off of run close-5 with eco-8, limit 44 ps
+     - 19.4
+     - 13.5
+     - 11.2
+     - Sign-off of run repair-3 with eco-11, limit 44 ps
 
-The greatest insertion at TT and FF is the PHY's internal clock, its clock pin plus the 120 ps that its view holds
-behind it. At SS a register is the latest sink. Sign-off of close-5 with eco-8 read at most 44.6 ps of clock slew at a
-register at TT (limit 60 ps).
+On the rising edge the greatest insertion at TT and FF is the PHY's internal clock, its clock pin (214.0 ps at TT and
+167.4 ps at FF) plus the 120 ps that its view holds behind it. At SS a register is the latest sink. Sign-off of
+repair-3 with eco-11 read at most 48.1 ps of clock slew at a register at TT (limit 60 ps).
 
 The port budgets count from the mean clock arrival at the block's registers. The top therefore balances the block's
 ``clk`` pin as a sink whose own insertion is that mean arrival, so that an edge reaches the block's registers when it
@@ -191,8 +194,8 @@ exchange no data, so each is balanced against the chip logic that it talks to an
 Scan
 ~~~~
 
-Scan shift runs at 100 MHz (10 ns) over eight chains in each instance, with ``scan_en`` held at 1. Each chain holds
-818 to 819 flops (run close-5 with eco-8). In shift, every port has half the period (5 ns) on either side
+Scan shift runs at 100 MHz (10 ns) over eight chains in each instance, with ``scan_en`` held at 1. Each chain holds 818
+to 819 flops, 6,547 in all (run repair-3 with eco-11). In shift, every port has half the period (5 ns) on either side
 (specification).
 
 .. list-table::
@@ -271,17 +274,17 @@ each interface. Setup and the longest clock-to-output are taken at SS, and hold 
      - Hold at FF
      - Source
    * - ``smp_valid``, ``smp_data``
-     - -231.6
-     - 177.7
-     - Timing models of run close-5 with eco-8
+     - -213.6
+     - 173.6
+     - Timing models of run repair-3 with eco-11
    * - ``msg_in_valid``, ``msg_in_data``, ``msg_out_ready``
-     - -92.5
-     - 178.9
-     - Timing models of run close-5 with eco-8
+     - -98.7
+     - 175.1
+     - Timing models of run repair-3 with eco-11
    * - ``rst_n``
-     - -165.4
-     - 169.0
-     - Timing models of run close-5 with eco-8
+     - -155.9
+     - 173.3
+     - Timing models of run repair-3 with eco-11
 
 .. list-table::
    :header-rows: 1
@@ -292,17 +295,17 @@ each interface. Setup and the longest clock-to-output are taken at SS, and hold 
      - Shortest at FF, 1.44 fF
      - Source
    * - ``out_valid``, ``out_data``, ``out_range``
-     - 734.4
-     - 292.5
-     - Timing models of run close-5 with eco-8
+     - 725.5
+     - 292.1
+     - Timing models of run repair-3 with eco-11
    * - ``msg_in_ready``, ``msg_out_valid``, ``msg_out_data``
-     - 758.5
-     - 301.0
-     - Timing models of run close-5 with eco-8
+     - 686.0
+     - 295.1
+     - Timing models of run repair-3 with eco-11
 
 At FF every input must stay stable for its hold figure after the edge reaches the block's ``clk`` pin, and every
-output may change as early as its shortest clock-to-output. Inside the block, sign-off of run close-5 with eco-8 read
-23.8 ps of setup slack at SS and 2.2 ps of hold slack at FF in the functional mode.
+output may change as early as its shortest clock-to-output. Inside the block, sign-off of run repair-3 with eco-11 read
+10.0 ps of setup slack at SS and 0.6 ps of hold slack at FF in the functional mode.
 
 The four ``fe_ser_*`` lines have no arc in the timing models and no constraint in the block, since they run straight
 from the PHY's serial pins, which have no timing relation to ``clk``. The chip times the serial link from the PHY's own
@@ -339,7 +342,7 @@ Power
    * - ``VDD``
      - Digital supply
      - 0.63, 0.70, 0.77 V
-     - 24 M9 straps, 16 M5 pins on the south edge
+     - 23 M9 straps, 16 M5 pins on the south edge
    * - ``VSS``
      - Ground
      - 0 V
@@ -361,32 +364,33 @@ Power
      - Extent, y
      - Source
    * - ``VDD``
-     - 24
+     - 23
      - 3.2 um
      - 4.280 um
      - 10.8 um
-     - 1.071 to 128.529 um, the three centred over the PHY (x 133.88, 144.68, 155.48) to 112.400 um
-     - Floorplan of run gate-3 with eco-9
+     - 1.071 to 130.689 um, the three centred over the PHY (x 133.88, 144.68, 155.48) to 114.560 um
+     - Abstract of run repair-3 with eco-11
    * - ``VSS``
      - 23
      - 3.2 um
      - 9.680 um
      - 10.8 um
-     - 1.071 to 128.529 um, the three centred over the PHY (x 128.48, 139.28, 150.08) to 112.400 um
-     - Floorplan of run gate-3 with eco-9
+     - 1.071 to 130.689 um, the three centred over the PHY (x 128.48, 139.28, 150.08) to 114.560 um
+     - Abstract of run repair-3 with eco-11
    * - ``VDDA``
      - 4
      - 1.6 um
      - 128.112 um
      - 8.0 um
-     - 120.716 to 129.600 um
-     - Floorplan of run gate-3 with eco-9
+     - 122.876 to 131.760 um
+     - Abstract of run repair-3 with eco-11
 
 A ``VDD`` strap and the ``VSS`` strap east of it are 5.4 um apart, centre to centre. The chip's grid joins every ``VDD``
-and ``VSS`` strap along its length. The block's drop figures assume a feed at least every 25.5 um along each strap
-(120 points on ``VDD`` and 115 on ``VSS``) and ``VDDA`` fed at the middle of each of its straps. A sparser join raises the drop inside the
-block above the figures below. The 16 M5 pins of each net at the south edge (x 56.400 to 72.912 um) are the ends of the
-block's own M5 straps. The chip need not join them, and its routes to the south-edge pins keep clear of them.
+and ``VSS`` strap along its length. The block's drop figures assume a feed at least every 22.7 um along each strap (135
+points on each of ``VDD`` and ``VSS``) and ``VDDA`` fed at the middle of each of its straps. A sparser join raises the
+drop inside the block above the figures below. The 16 M5 pins of each net at the south edge (x 56.400 to 72.912 um) are
+the ends of the block's own M5 straps. The chip need not join them, and its routes to the south-edge pins keep clear of
+them.
 
 The specification limits the static drop to 2.5% per rail, from the chip's supply to each cell. The drops of the two
 levels add, so the chip's grid up to the block's pins may take only what the block leaves. At 0.70 V the limit is
@@ -401,25 +405,26 @@ levels add, so the chip's grid up to the block's pins may take only what the blo
      - Left for the chip
      - Source
    * - ``VDD``
-     - 1.49% (10.4 mV)
-     - 1.01% (7.1 mV)
-     - Sign-off of the release 1.3 build (``--record``), on gate-3 with eco-9
+     - 1.43% (10.0 mV)
+     - 1.07% (7.5 mV)
+     - Sign-off of the release 1.4 build, on repair-3 with eco-11
    * - ``VSS``
-     - 1.85% (13.0 mV)
-     - 0.65% (4.5 mV)
+     - 1.87% (13.1 mV)
+     - 0.63% (4.4 mV)
      - As for ``VDD``
    * - ``VDDA``
      - 2.11% (14.8 mV)
      - 0.39% (2.7 mV)
      - As for ``VDD``
 
-Sign-off computes the drop at TT (0.70 V) with the feed points above, from the power of each instance on the
-testbench's whole workload run, simulated on the routed netlist: 120.8 mW in all. Of that, the block's own power is
-62.0 mW, of which the 18 SRAMs draw 31.6 mW by their Liberty views with their clocks gated; the specification's adders
-make up the rest: 2.8 mW (4 mA at 0.70 V) on every SRAM on top of its views, so that the drop is judged at no less than
-the specification's 4 mA per SRAM, and 8.4 mW (12 mA) for the PHY, whose views carry no power. Each rail is worst at the PHY's own supply pins, where its 12 mA enters the
-grid. Sign-off draws the PHY's 12 mA from ``VDDA`` as well, so the ``VDDA`` row assumes 12 mA on the analog supply,
-which the specification does not give (run records *Power, drop and a repeatable build* and *SRAM clock gating*).
+Sign-off computes the drop at TT (0.70 V) with the feed points above, from the power of each instance on the testbench's
+whole workload run, simulated on the routed netlist: 121.0 mW in all. Of that, the block's own power is 62.2 mW, of
+which the 18 SRAMs draw 31.6 mW by their Liberty views with their clocks gated. The specification's adders make up the
+rest. Every SRAM gets 2.8 mW (4 mA at 0.70 V) on top of its views, so that the drop is judged at no less than the
+specification's 4 mA per SRAM, and the PHY, whose views carry no power, gets 8.4 mW (12 mA). Each rail is worst at the
+PHY's own supply pins, where its 12 mA enters the grid. Sign-off draws the PHY's 12 mA from ``VDDA`` as well, so the
+``VDDA`` row assumes 12 mA on the analog supply, which the specification does not give (run records *Power, drop and a
+repeatable build* and *SRAM clock gating*).
 
 Analog supply
 ~~~~~~~~~~~~~
@@ -471,10 +476,10 @@ PHY keep-out
      - Source
    * - PHY, ``fe_phy``, R0
      - x 125.712 to 158.112, y 115.560 to 131.760
-     - Floorplan of run close-5 with eco-8
+     - Layout of run repair-3 with eco-11
    * - Keep-out
      - x 117.712 to 166.112, y 107.560 to 131.760
-     - Floorplan of run close-5 with eco-8
+     - Layout of run repair-3 with eco-11
 
 The keep-out extends 8 um from the PHY's west, east and south sides. Its north side is the block's edge, where the PHY
 faces the die edge and has none. It holds no cells and no M1 to M3 routing. It lies wholly inside the block, so the

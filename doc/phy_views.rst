@@ -7,7 +7,7 @@ documents and from estimates where they give no figure. The block sends range co
 command port and reads back the front end's settled flag. The PHY's serial pins run straight to the block's
 ``fe_ser_*`` ports on the north edge.
 
-The sign-off of run close-5 with eco-8 rests on these views. Its timing of the command port and of ``settled``, its
+The sign-off of run repair-3 with eco-11 rests on these views. Its timing of the command port and of ``settled``, its
 placement and routing around the PHY, its power grid over the PHY and its drop analysis all take the PHY as the views
 describe it, and no figure of the macro itself has been measured. Every assumption behind the views is numbered under
 `Assumptions`_, with its figure, its source and what in the block breaks if it is wrong, for the mixed-signal team to
@@ -134,41 +134,47 @@ less far ahead at FF. The first tree put it 142 ps ahead of the register mean at
 run record *Clock tree and routing*). With a fixed 145 ps of hold at the pins, FF is the corner where the command pins
 are tightest. Sign-off of run drt-4 read -14.4 ps of hold there, where the clock-tree stage had estimated +12 ps.
 
-The hold fix depends on this view. At the clock-tree stage, buffers (``BUFx2_ASAP7_75t_R``) are
-placed 1 um south of the keep-out, below each of the PHY's 17 command pins (``cmd_valid`` and ``cmd_data[15:0]``), one
-at a time until the pin's hold slack at FF reaches 50 ps, with at most twelve on a pin. Before each insertion the
-pin's setup slack at SS must be above 150 ps, so the last buffer can leave it below that floor. ``rst_n`` takes the
-flow's ordinary hold repair. The table gives release 1.2's layout, which had at most eight a pin; release 1.3's
-(gate-3 with eco-9) had 9 to 11 a pin and 136.5 to 170.2 ps of setup at SS at the clock tree stage (estimates).
+The hold fix depends on this view. At the clock-tree stage, ``flow/cts_delays.tcl`` inserts delay buffers
+(``BUFx2_ASAP7_75t_R``) one at a time in front of each of the PHY's 17 command pins (``cmd_valid`` and
+``cmd_data[15:0]``). Each buffer is placed at its pin's x, 1 um south of the keep-out, and placement then legalizes it
+into the rows just below the keep-out. Before each insertion the script reads the pin's hold slack at FF and its setup
+slack at SS, and it inserts a buffer only while the hold slack is below 50 ps and the setup slack is above 150 ps, with
+at most twelve buffers on a pin. Setup is tested before a buffer goes in and not after, so the last buffer on a pin can
+leave its setup slack below 150 ps. The buffers are marked don't-touch, so the later repair steps neither resize nor
+remove them. ``rst_n`` takes the flow's ordinary hold repair.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Command pins, run close-5 with eco-8
+   * - Command pins, run repair-3 with eco-11
      - Figure
      - Stage
    * - Delay buffers placed on the 17 pins
-     - 108
+     - 67, 1 to 6 on a pin
      - Clock tree
    * - Worst hold slack at FF
-     - 52.3 ps
+     - 50.0 ps
      - Clock tree
    * - Worst setup slack at SS
-     - 157.3 ps
+     - 173.3 ps
      - Clock tree
    * - Worst hold slack at FF
-     - 30.8 ps
+     - 28.4 ps
      - Sign-off
    * - Worst setup slack at SS
-     - 153.8 ps
+     - 208.9 ps
      - Sign-off
 
+The clock-tree figures are that stage's estimates (``FLW-0751`` in its log). All 67 buffers are in the ECO's
+database, in the eight rows whose bottoms lie at y 105.30 to 107.19 um. At sign-off the worst hold at FF is on
+``cmd_data[13]`` and the worst setup at SS on ``cmd_data[14]``.
+
 If the PHY's real insertion falls with the corner as the tree's delay does, hold at FF has more margin than the view
-shows, and the buffers cost only setup margin at SS, which they leave above 150 ps. If the insertion is longer than
-120 ps at any corner, the hold at the pins exceeds 145 ps and the buffers are too few. The last stage of the ranging
-path also loses the pin's lead from its period, which leaves 889 - 120 - 90 - 27 = 652 ps for clock-to-output and wire
-(*Anchovy-ARC plan*, section *Ranging pipeline*).
+shows, and the buffers cost only setup margin at SS, of which sign-off reads 208.9 ps at the worst pin. If the insertion
+is longer than 120 ps at any corner, the hold at the pins exceeds 145 ps and the buffers are too few. The last stage of
+the ranging path also loses the pin's lead from its period, which leaves 889 - 120 - 90 - 27 = 652 ps for
+clock-to-output and wire (*Anchovy-ARC plan*, section *Ranging pipeline*).
 
 Power around the PHY
 --------------------
@@ -176,9 +182,9 @@ Power around the PHY
 The PHY's digital side draws 12 mA from its M6 bars (assumption 14). In every free gap between reserved M7 tracks over
 the PHY an M7 strap joins the bars below to the M8 straps above. The M8 straps run east-west at a 4 um pitch per net,
 1.2 um wide, and cross the PHY clear of the analog bar. They carry the current out to M9 straps beside the PHY, which
-run the full height of the core. No digital M9 lies over the PHY. The figures below are block coordinates from the
-floorplan of run close-5 with eco-8, where the PHY spans x 125.712 to 158.112 um and y 115.560 to 131.760 um, and the
-analog bar y 122.876 to 124.476 um.
+run the full height of the core. No digital M9 lies over the PHY. The figures below are block coordinates, read from
+the ECO's database of run repair-3 with eco-11, where the PHY spans x 125.712 to 158.112 um and y 115.560 to
+131.760 um, and the analog bar y 122.876 to 124.476 um.
 
 .. list-table::
    :header-rows: 1
@@ -248,24 +254,19 @@ same 8.4 mW to each of the PHY's supply nets, ``VDDA`` included (assumption 15).
      - 2.11%
      - 2.5%
 
-The figures are sign-off's in the release 1.2 build on close-5 with eco-8, at TT with the workload's power, 120.6 mW
+The figures are sign-off's in the release 1.4 build on repair-3 with eco-11, at TT with the workload's power, 121.0 mW
 with the PHY's 8.4 mW (*Anchovy-ARC chip integration*, section *Power*). Every rail is worst at one of the PHY's own
 pins. The ``VDDA`` figure rests on 12 mA drawn from the analog supply, which is the digital side's figure: the analog
 current is not given anywhere. The block alone would take the whole 2.5% on ``VDDA`` at about 14 mA.
-
-Release 1.3 (run gate-3 with eco-9) moved the outline: the PHY stands 2.16 um lower, at y 113.400 to 129.600 um, with
-its ``VDDA`` straps from y 120.716 um to the north edge. The geometry and figures above are close-5's; release 1.3's
-drop, again worst at the PHY's pins, is in the run record *Release 1.3* and in *Anchovy-ARC chip integration*, section
-*Power*. The bars and straps over the PHY were not measured again on gate-3.
 
 Before the M8 straps crossed the PHY, its current left through M7 alone, and the drop analysis of run drt-3, fed along
 the M9 pins, read 4.3% on ``VDD`` and 5.3% on ``VSS`` at the PHY.
 
 ``make own-phy-currents`` reads the currents of sign-off's drop analysis (``ir/VDD.current.csv`` and
-``ir/VSS.current.csv``) and reports the largest over the PHY. In the release 1.2 build they were 2.58 mA in a ``VDD``
-bar and 2.53 mA in a ``VSS`` bar on M6 (4.7 mA/um of the 0.544 um bar), 2.20 mA on a 1.2 um M8 strap (1.8 mA/um) and
-0.51 mA through one M6 to M7 via. ASAP7's technology LEF gives no current limit to judge them against, and sign-off
-does not judge current density, so the PHY's owner has to confirm that its bars carry 4.7 mA/um.
+``ir/VSS.current.csv``) and reports the largest over the PHY. In the release 1.4 build, on repair-3 with eco-11, they
+were 2.58 mA in a ``VDD`` bar and 2.53 mA in a ``VSS`` bar on M6 (4.7 mA/um of the 0.544 um bar), 2.20 mA on a 1.2 um M8
+strap (1.8 mA/um) and 0.51 mA through one M6 to M7 via. ASAP7's technology LEF gives no current limit to judge them
+against, and sign-off does not judge current density, so the PHY's owner has to confirm that its bars carry 4.7 mA/um.
 
 Keep-out
 --------
@@ -336,14 +337,14 @@ The source of each figure is the drawing, the pin list, the specification of the
        hold at the pins against ``clk``.
      - Pin list for the figures, estimate for the reading
      - If 25 ps applies at the pins, the views are 120 ps pessimistic on hold, and the delay buffers of run
-       close-5 with eco-8 spend setup on the ranging path's last stage for nothing. If 90 ps applies at the internal
+       repair-3 spend setup on the ranging path's last stage for nothing. If 90 ps applies at the internal
        latch, they are 120 ps pessimistic on setup. A figure above the views' in either reading lets the PHY latch a
        wrong command, which neither sign-off nor the testbench would show.
    * - 6
      - The insertion inside the macro is 120 ps, the same as its minimum and maximum, at every corner.
      - Pin list for 120 ps, estimate for every corner
-     - The clock tree places the PHY's clock pin by this figure at SS, and the hold fix of run close-5 with eco-8 is sized
-       on it at FF (`Clock and hold at the command pins`_). A longer insertion at any corner raises the hold at the pins
+     - The clock tree places the PHY's clock pin by this figure at SS, and the hold fix of run repair-3 is sized on it
+       at FF (`Clock and hold at the command pins`_). A longer insertion at any corner raises the hold at the pins
        above 145 ps, so the command pins miss hold at FF. A shorter one at FF only wastes setup margin.
    * - 7
      - Every timing figure holds at SS, TT and FF alike.
@@ -393,7 +394,7 @@ The source of each figure is the drawing, the pin list, the specification of the
      - ``VDD`` and ``VSS`` are six full-width M6 bars across the macro. The digital side draws 12 mA.
      - Estimate for the bars, specification for 12 mA
      - The M7 straps over the PHY land on these bars. Bars elsewhere or on another layer rebuild the grid over the PHY.
-       A larger current raises the drop at the PHY above the figures of run close-5 with eco-8.
+       A larger current raises the drop at the PHY above the figures of run repair-3 with eco-11.
    * - 15
      - The views carry no power. The drop analysis adds 8.4 mW (12 mA at 0.70 V) for the PHY and applies it to ``VDD``,
        ``VSS`` and ``VDDA`` alike.
