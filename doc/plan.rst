@@ -185,13 +185,16 @@ default width, and its leaf nets may end on M4. A double-width trunk left Rect O
 M6.W.3 (no even multiple of the minimum width on vertical M6), so the width was dropped before detailed routing. A flop's clock pin reached only from M5 needs a via stack whose M4 and M5 pads break
 the kit's rule that those layers hold rectangles only. SRAM clock pins are taken off the tree builder's macro tree and
 hung on the register tree, each through a buffer of its own, so that the SRAMs are not clocked far ahead of their
-flops. The gated branches get up to three buffers ahead of each clock gate, which brings the gated flops to the
+flops. SRAMs farther than 10 um from every free-running leaf buffer share one more buffer, one for each group whose
+clock pins span at most 60 um in x and y together, which gives each row of histogram register files its own (run
+repair-3). The gated branches get up to three buffers ahead of each clock gate, which brings the gated flops to the
 free-running ones' arrival and the port registers within the bar below. The free-running tree's trunk nets run up to
 146 um at double spacing, which the estimate after the tree does not see, and they arrive about 28 ps sooner once
 routed (run drt-3), so the gated branches are levelled 25 ps ahead of the estimated free-running mean. Registers on port paths sit within 44 ps of the mean clock arrival, which is 5% of the
 period, and the tree aims at 30 ps of skew. Clock pins must see at most 60 ps of transition at TT. The timing ECO
-reads every clock pin at TT on the routed layout and gives those above 57 ps a leaf buffer of their own, fed from the
-branch above their leaf and placed at their centre (run eco-8). Clock gates come from ``arc_clock_gate``, one per unit enable (look-ahead
+reads every clock pin at TT on the routed layout and gives those above 57 ps a repeater on their own leaf, of the leaf
+driver's master, halfway between the driver and their centre, one for the pins within 20 um of each other (run
+eco-11). Clock gates come from ``arc_clock_gate``, one per unit enable (look-ahead
 buffer and equalizer on the accepted word, the histogram lanes, the detector windows), with their test enable on
 ``scan_en``. Every gate is enabled while its unit is in reset, since a synchronous reset needs clock edges.
 

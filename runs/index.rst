@@ -366,4 +366,4 @@ machine that built a layout from release 1.3 on; the earlier ones did not record
 
 The records are *First synthesis and the tap count* (synth-1, synth-2), *First placement* (place-1 to place-3), *Clock tree and routing* (cts-1 to drt-ndr), *First routed layout and sign-off* (drt-2 to eco-3), *Closing the sign-off misses* (close-1 to eco-5), *Release 1.0*, *Port registers and the grid* (close-4a to eco-7), *Clock slew and the models' insertion* (eco-8), *Release 1.1*, *Power, drop and a repeatable build* (the same layout, rebuilt with pin access at one thread), *Release 1.2*, *A
 rebuild on another processor* (runs of the global route stage alone), *SRAM clock gating* (gate-1 to eco-9),
-*Release 1.3* and *Interface repairs on the frozen outline* (repair-1 to eco-11).
+*Release 1.3*, *Interface repairs on the frozen outline* (repair-1 to eco-11) and *Release 1.4*.
