@@ -45,29 +45,29 @@ that covers each case.
      - medium
      - The PHY's timing views take the worse of both readings, setup 90 ps and hold 145 ps at the pins, with a 120 ps
        clock path.
-     - PHY Liberty views, and sign-off setup and hold on the command pins at SS and FF. Run close-5 with eco-8 met
-       both, hold at FF by +30.8 ps after delay buffers in front of each command pin.
+     - PHY Liberty views, and sign-off setup and hold on the command pins at SS and FF. Run repair-3 with eco-11 met
+       both, hold at FF by +28.4 ps after delay buffers in front of each command pin.
    * - Synchronous reset blocked by closed clock gates
      - Reset with ``smp_valid`` low leaves the buffer and equalizer gates closed, so their counters keep random values.
      - medium
      - Every gate is enabled while its unit is in reset, and ``msg_in_ready`` is low from the start of reset to the end
        of the post-reset clear.
      - Bench run ``test=reset`` from a random start with ``smp_valid`` low, and a message offered in every cycle
-       around reset. The four-state simulation of the routed netlist of close-5 with eco-8 (``make own-four-state``),
+       around reset. The four-state simulation of the routed netlist of repair-3 with eco-11 (``make own-four-state``),
        idle with ``smp_valid`` low and with traffic, had every control output known from the third cycle after reset.
    * - Shift-mode hold behind clock gates never repaired
      - With ``scan_en`` held at 1, OpenSTA passes no edge through the gates, so the flow leaves the gated registers
        untimed in shift mode.
      - medium
      - The flow repairs from its own SDC with ``scan_en`` left free, and sign-off keeps both modes with case analysis.
-     - Sign-off shift-mode hold at SS, TT and FF. Run close-5 with eco-8 met it, +2.4 ps at FF.
+     - Sign-off shift-mode hold at SS, TT and FF. Run repair-3 with eco-11 met it, +0.6 ps at FF.
    * - Scan shift sends random commands to the PHY
      - In shift mode the command register and the PHY's reset come from scan flops, so every pattern load sends random
        commands.
      - medium
      - While ``scan_en`` is 1 the block holds the PHY's reset asserted and ``cmd_valid`` low.
      - In the RTL. The scan-shift simulation (``make own-scan-shift``) checks both pins through every shift of the eight
-       chains, and passed on the routed netlist of close-5 with eco-8.
+       chains, and passed on the routed netlist of repair-3 with eco-11.
    * - Controller slot beside the PHY too small
      - With the PHY centred, each side slot is 540 um\ :sup:`2` against about 400 um\ :sup:`2` of controller logic.
      - medium
