@@ -40,8 +40,8 @@ to eco-11c). Each time, the stages whose inputs' content had changed ran again a
      - SIGNOFF PASS, 30 checks passed
      - nothing; not applicable: frozen, antenna, levels, faults
 
-Between 6123fcd and 4a5176d only views, records and documents changed. A CI run of ``.ci/run`` on a clean clone of
-4a5176d is given in the README.
+Between 6123fcd and 4a5176d only views, records and documents changed. A clean clone of 4a5176d ran ``.ci/run`` with an
+empty ``HOME``, ``NUM_CORES`` = 4 and ``FUNCTION_CORES`` = 3, at a lowered priority: 7 of 7 passed in 1,008 s.
 
 Figures
 -------
